@@ -1,0 +1,160 @@
+==========================
+Gumala-RWP design review
+==========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it and recomputing its budgets.
+R1 to R11 came from the first review and R12 to R14 from a second review of
+the revised plan. Each fault below was fixed in the plan, and
+*Gumala-RWP specification* states the result. Bench runs are named as in its
+Verification section, ``make model`` runs the message and pipeline models,
+and physical items are covered by the flow's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An entry that is PENDING for a tile of reference 2 is invalidated and
+       given at once to a second fill. The first fill then retires and clears
+       the entry, which is taken by a third fill, and the second fill lands
+       and marks it VALID with the wrong tile's rows. Reads hit and return
+       those rows.
+     - high
+     - An entry has one fill in flight at most. Invalidation makes VALID
+       entries INVALID and marks PENDING ones cancelled, and a cancelled entry
+       matches nothing, is never a victim and becomes INVALID without a write
+       when its own fill retires.
+     - invalidate run with AXI beats out of order, message model
+   * - R2
+     - A row whose halves lie in slices 3 and 0 loses arbitration in slice 3
+       only. Slice 0 has already captured its half, and the next request's
+       half lands in the same register, where the aligner joins it to the
+       first. The port returns mixed pixels as a hit. Stopping both slices
+       together would need slice 3's result at slice 0, across the die, in
+       the same cycle.
+     - high
+     - Each slice retries a lost half from a queue for each port. The top
+       pairs halves by sequence number and releases them in request order,
+       and ready comes from a credit count.
+     - conflict run, pipeline model
+   * - R3
+     - With a quota of 4, a reference that holds four entries in every bank of
+       a slice finds no eligible bank when its window moves, although its own
+       old tiles score 0. It fetches nothing more into that slice for the
+       rest of the frame.
+     - high
+     - A reference at its quota takes its own lowest-scored entry in the
+       bank. The slice computes each bank's candidate from the row's
+       reference and quota.
+     - quota run
+   * - R4
+     - A core reset alone clears one side of the fill FIFO while the other
+       keeps its pointer, so stale words are issued, or completions reach
+       entries that have been given to other tiles. A noc reset alone issues
+       the waiting requests a second time.
+     - high
+     - A reset of either domain clears both FIFO halves and all slot flags
+       through synchronizers. After a core reset the noc side drops the beats
+       of earlier reads, after a noc reset the core side retires all fills
+       in flight, and no fill leaves until the noc side reports no read in
+       flight.
+     - core_reset and noc_reset runs, message model
+   * - R5
+     - Applying B0's fine-pass rule to the per-bank minima refuses a whole
+       bank whose minimum belongs to the protected reference, while tiles of
+       other references with the same score sit in it. If all banks report
+       such a minimum, nothing enters the slice. Filtering eight candidates
+       also takes about 32 gates, over the limit of 30.
+     - high
+     - The slices' victim search skips the protected reference. A0 drives it
+       from the PROTECT register and B0 from the fine-pass register.
+     - protect run, spare-gate count in the B0 ECO's run record
+   * - R6
+     - Four independent ports read each bank about a quarter of the time, so
+       two fill lanes write 1.5 rows a cycle against the 1.6 needed. Four
+       ports on four tiles of one bank stop a lane, and the 16 reorder slots
+       fill up.
+     - high
+     - The fill engine keeps three tiles in flight and sends two rows a cycle
+       to whichever banks are free. A fill row that has waited FILL_WAIT = 8
+       cycles takes its bank.
+     - independent run and its figures, workload run
+   * - R7
+     - The predictor counted a reference's entries in each bank itself. Four
+       failed fills into one bank left the count at the quota with no tile
+       present, and every later tile of that reference was refused there. A
+       noc reset with 16 fills in flight left 16 counts behind.
+     - medium
+     - Each slice counts the row reference's entries from the entry states,
+       so no count is kept that can drift.
+     - axi_order run with error responses followed by fills into the same
+       bank, quota run
+   * - R8
+     - A tile allocated with score 4 gathers 8 more from footprints while its
+       fill is in flight. Completion writes 4 back, and a tile of weight 6
+       evicts it soon after.
+     - medium
+     - The score is written at allocation, a PENDING entry takes adds and
+       halving, and completion changes only the state.
+     - pending_scores run
+   * - R9
+     - With the reorder buffer in the hub, the 331 AXI wires run west along
+       the spine past slices 1 and 3, where the top has only vertical M7. The
+       cut there carries 1,531 wires, which need 51 um, against a 40 um
+       spine.
+     - medium
+     - The reorder buffer, fill engine and all noc_clk logic sit at the east
+       end. The spine height is derived from its busiest cut and is 50 um.
+     - the top's first global route, with its overflow and congestion map in
+       the run record
+   * - R10
+     - A slice outline of 27,000 um2 leaves 0.85 um of halo around the
+       banks. With 2 um halos its utilization is 71.8% against 62%, and the
+       predictor's 67.8% against 65%.
+     - medium
+     - Halos are 2 um and the outlines are derived with them, about
+       28,900 um2 for a slice and 11,400 um2 for the predictor.
+     - utilization check on each placed level in CI
+   * - R11
+     - The free A0 status bit is driven by a tie cell. If the router joins the
+       tie to its load on M1 alone, B0 must cut M1 to drive the bit from a
+       spare flop and the layout XOR through M1 fails. The ties of all spare
+       gate that B0 uses have the same exposure.
+     - medium
+     - Signal routing starts at M2 at all levels, and M1 carries only cell
+       pins and pin access.
+     - routing-layer check in CI, B0 layout XOR
+   * - R12
+     - A read accepted just after an INVALIDATE word can still hit and return
+       the old frame's pixels, because the invalidation has yet to be decoded
+       and carried to the slices.
+     - high
+     - The top sends an INV_DONE status packet once all four slices have
+       applied the invalidation. A read accepted after it never returns the
+       old frame.
+     - invalidate run
+   * - R13
+     - After a noc reset alone, beats of reads issued before it can still
+       arrive, be written into a reused reorder slot and be installed as a
+       new tile.
+     - high
+     - noc_rst_n is asserted only together with a reset of the attached
+       interconnect port, which discards all outstanding reads. The bench's
+       memory model does the same and asserts that no beat arrives without a
+       request.
+     - noc_reset run
+   * - R14
+     - In B0, candidates computed before a PASS packet changed the protected
+       reference are still in the loop, so a tile of the new fine-pass
+       reference can be evicted just after its pass starts.
+     - medium
+     - Fixed in A0. The predictor accepts no victim for 8 cycles, the loop
+       time, after any change of the protected reference sent to the slices,
+       detected after the A0/B0 source mux.
+     - protect run, B0 ECO equivalence and bench

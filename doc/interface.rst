@@ -1,0 +1,633 @@
+=====================
+Gumala-RWP interface
+=====================
+
+Gumala-RWP (module rwp_top) has four search read ports, a candidate-vector
+stream that also carries configuration, a status stream, an AXI4 read master
+and the clock, reset and test ports. The read ports, the streams and the
+registers run on core_clk, and the AXI4 master runs on noc_clk, which is
+asynchronous to it. All ready and valid outputs come straight from
+registers, so no path runs from an input to an output in one cycle. A transfer
+on a valid and ready pair takes place at a rising edge at which both are high.
+
+
+Ports
+=====
+
+Search read ports
+-----------------
+
+Each of the four ports (p = 0 to 3) has the following signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - rd<p>_req_valid
+     - in
+     - 1
+     - request valid
+   * - rd<p>_req_ready
+     - out
+     - 1
+     - request accepted at an edge at which valid is high
+   * - rd<p>_req_ref
+     - in
+     - 3
+     - reference, 0 to 6
+   * - rd<p>_req_level
+     - in
+     - 1
+     - 0 for full resolution, 1 for quarter resolution
+   * - rd<p>_req_x
+     - in
+     - 13
+     - first pixel of the row, in the level's coordinates
+   * - rd<p>_req_y
+     - in
+     - 13
+     - line of the row, in the level's coordinates
+   * - rd<p>_rsp_valid
+     - out
+     - 1
+     - one-cycle pulse for each response
+   * - rd<p>_rsp_hit
+     - out
+     - 1
+     - 1 when the row was served from the pool
+   * - rd<p>_rsp_data
+     - out
+     - 128
+     - the row, byte i in bits [8i + 7 : 8i]
+
+Streams
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - cand_valid
+     - in
+     - 1
+     - candidate-stream word valid
+   * - cand_ready
+     - out
+     - 1
+     - word accepted at an edge at which valid is high
+   * - cand_data
+     - in
+     - 64
+     - candidate-stream word
+   * - stat_valid
+     - out
+     - 1
+     - status packet valid
+   * - stat_ready
+     - in
+     - 1
+     - packet taken at an edge at which valid is high
+   * - stat_data
+     - out
+     - 64
+     - status packet
+
+AXI4 read master
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Value or meaning
+   * - axi_arvalid
+     - out
+     - 1
+     - read address valid
+   * - axi_arready
+     - in
+     - 1
+     - read address accepted
+   * - axi_arid
+     - out
+     - 4
+     - reorder slot, 0 to 15
+   * - axi_araddr
+     - out
+     - 40
+     - tile address, 256-byte aligned
+   * - axi_arlen
+     - out
+     - 8
+     - 7 (eight beats)
+   * - axi_arsize
+     - out
+     - 3
+     - 5 (32 bytes)
+   * - axi_arburst
+     - out
+     - 2
+     - 1 (INCR)
+   * - axi_arcache
+     - out
+     - 4
+     - 4'b0011
+   * - axi_arprot
+     - out
+     - 3
+     - 3'b000
+   * - axi_rvalid
+     - in
+     - 1
+     - read data valid
+   * - axi_rready
+     - out
+     - 1
+     - read data accepted
+   * - axi_rid
+     - in
+     - 4
+     - slot of the beat
+   * - axi_rdata
+     - in
+     - 256
+     - beat data
+   * - axi_rresp
+     - in
+     - 2
+     - response, any value but OKAY (2'b00) is an error
+   * - axi_rlast
+     - in
+     - 1
+     - last beat of a burst
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - core_clk
+     - in
+     - 1
+     - 1.2 GHz (833.3 ps)
+   * - core_rst_n
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - noc_clk
+     - in
+     - 1
+     - 1.0 GHz, asynchronous to core_clk
+   * - noc_rst_n
+     - in
+     - 1
+     - noc reset, active low, asserted asynchronously
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     - 1 in test, takes the resets straight from their pins
+   * - scan_in
+     - in
+     - 44
+     - chain inputs
+   * - scan_out
+     - out
+     - 44
+     - chain outputs
+
+Edges and timing budgets
+------------------------
+
+Inputs are given as the arrival after the clock edge and outputs as the time
+they must leave before the next edge, both from the mean clock arrival at the
+port registers. Port drivers are BUFx4_ASAP7_75t_R and port loads 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 22 22
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input
+     - Output
+   * - rd<p>_*
+     - west
+     - core_clk
+     - 330 ps
+     - 375 ps
+   * - cand_*, stat_*
+     - north
+     - core_clk
+     - 375 ps
+     - 375 ps
+   * - axi_*
+     - east
+     - noc_clk
+     - 550 ps
+     - 550 ps
+   * - noc_clk, noc_rst_n
+     - east
+     -
+     -
+     -
+   * - core_clk, core_rst_n
+     - south, centre
+     -
+     -
+     -
+   * - scan_en, test_mode, scan_in, scan_out
+     - south
+     - both
+     - 30% of 10 ns
+     - 30% of 10 ns
+
+
+Read ports
+==========
+
+Requests
+--------
+
+rd<p>_req_ready is high while fewer than 12 requests of the port are in
+flight, a request being in flight from the edge that accepts it to the edge
+that registers its response. A request that has not been accepted may be
+changed or withdrawn.
+
+The request names the row of 16 pixels x to x + 15 of line y at the given
+reference and level. It needs tile column x >> 4 and, when x[3:0] is not 0,
+the next column as well, both in tile row y >> 4. A row is out of frame when
+x + 15 is at least the level's width (7680 or 3840) or y is at least its
+height (4320 or 2160), and such a row always misses. Reference 7 names no
+frame and always misses.
+
+Responses
+---------
+
+Every accepted request gets exactly one response, and the responses of a port
+leave in the order of its requests. rd<p>_rsp_valid is high for one cycle for
+each response and has no ready, so the receiver must take it. rd<p>_rsp_hit
+is 1 only when the row is in frame and each tile it needs was VALID at its
+compare. On a hit byte i of rd<p>_rsp_data is the pixel (x + i, y) of the
+reference at that level. On a miss the data is 0.
+
+Without a bank conflict rd<p>_rsp_valid is registered at the eighth rising
+edge after the edge that accepts the request, so a port that sends a request
+every cycle gets a response every cycle. A bank conflict delays the response
+and all later responses of the port. Misses have the same latency as hits.
+
+
+Candidate stream
+================
+
+Each word on cand_data is a packet, and its type is in bits [63:60]. Bits that
+are not listed are ignored and should be 0. Packets take effect in stream
+order. Types 1 to 5 go to the predictor and types 6 to 8 are handled in the
+top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 15 43 35
+
+   * - Type
+     - Name
+     - Fields
+     - Effect
+   * - 1
+     - FRAME
+     - [6:0] reference enables. [13+6r : 8+6r] temporal distance of
+       reference r (signed 6 bits, not 0 for an enabled reference), r = 0 to 6
+     - starts a frame, and forgets the vectors of the last frame
+   * - 2
+     - SUPERBLOCK
+     - [6:0] sb_x (0 to 119), [14:8] sb_y (0 to 67)
+     - halves all scores, then builds the candidates of the superblock
+   * - 3
+     - FINAL_MV
+     - [2:0] reference, [31:16] mv_x, [47:32] mv_y (signed, full-level pixels)
+     - final vector of the current superblock for that reference
+   * - 4
+     - COLOC_MV
+     - [2:0] reference, [9:4] d_col (signed 6 bits), [31:16] mv_x,
+       [47:32] mv_y
+     - collocated vector for the next SUPERBLOCK packet
+   * - 5
+     - PASS
+     - [2:0] reference, [3] level
+     - level 0 (fine pass) sets FINE_PASS to the reference, level 1 clears it
+   * - 6
+     - INVALIDATE
+     - [6:0] reference mask
+     - drops the tiles of the named references, answered by INV_DONE
+   * - 7
+     - CFG_WRITE
+     - [47:40] address, [31:0] data
+     - writes a register
+   * - 8
+     - CFG_READ
+     - [47:40] address
+     - reads a register, answered by READ_DATA
+   * - 0, 9 to 15
+     -
+     -
+     - ignored, sets BAD_PACKET
+
+For each superblock the encoder sends the COLOC_MV packets that apply to it,
+then its SUPERBLOCK packet, then its FINAL_MV packets. How the predictor turns
+these into fetches is specified in *Gumala-RWP specification*, Prediction and
+allocation.
+
+An INVALIDATE packet is sent once the memory holds the new frames and their
+BASE registers point to them, because fills that leave after it fetch from
+those addresses. cand_ready falls when the status queue or the predictor's
+input could overflow, and a word that is not accepted may be changed or
+withdrawn.
+
+
+Status stream
+=============
+
+Each status packet carries its type in [63:60] and the sticky bits
+STATUS[7:0] in [55:48]. Bits that are not listed are 0. One packet is sent for
+each CFG_READ and each INVALIDATE word, in the order of those words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 40 39
+
+   * - Type
+     - Name
+     - Fields
+     - Sent
+   * - 1
+     - READ_DATA
+     - [47:40] address, [31:0] register value
+     - for each CFG_READ
+   * - 2
+     - INV_DONE
+     - [6:0] reference mask of the INVALIDATE
+     - once all four slices have applied the invalidation, also for a mask
+       of 0
+
+Once stat_valid is high, it stays high and stat_data stays unchanged until
+the packet is taken, except at a core reset. A lookup that reaches a slice
+compare after INV_DONE is never answered from an entry that the invalidation
+dropped, and a read request accepted at or after the edge at which the
+INV_DONE packet is first presented never returns the old frame.
+
+
+Registers
+=========
+
+Registers are 32 bits wide and are reached through CFG_WRITE and CFG_READ
+packets. A write to a read-only or unused address is ignored, and a read of an
+unused address returns 0. Bits above a register's field read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 12 8 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00 + 2r + level
+     - BASE
+     - rw
+     - 0
+     - address[39:8] of the frame of reference r (0 to 6) at that level
+   * - 0x10 + r
+     - QUOTA
+     - rw
+     - 16
+     - [4:0] most entries of reference r in one bank. Values above 16 act
+       as 16, and at 0 the reference only replaces tiles that it holds.
+   * - 0x18
+     - PROTECT
+     - rw
+     - 0
+     - [3] enable, [2:0] reference skipped by the victim search (revision A0)
+   * - 0x19
+     - FINE_PASS
+     - ro
+     - 0
+     - [3] valid, [2:0] reference in its fine pass
+   * - 0x20
+     - STATUS
+     - rw1c
+     - 0
+     - sticky bits, below
+   * - 0x21
+     - FILLS_ISSUED
+     - ro
+     - 0
+     - fills sent on AR
+   * - 0x22
+     - FILLS_DONE
+     - ro
+     - 0
+     - tiles installed
+   * - 0x23
+     - FILL_ERRORS
+     - ro
+     - 0
+     - fills retired without an install after an error response or a noc
+       reset
+   * - 0x24
+     - READ_HITS
+     - ro
+     - 0
+     - responses with hit = 1, all ports
+   * - 0x25
+     - READ_MISSES
+     - ro
+     - 0
+     - responses with hit = 0, all ports
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - AXI_ERROR
+     - an R beat of a live read has an error response
+   * - 1
+     - BAD_PACKET
+     - a candidate-stream word has an undefined type
+   * - 2
+     - FILL_STALL
+     - never in revision A0, and in B0 when the fill-request queue has been
+       full for 16 cycles running
+   * - 3
+     - NOC_RESET
+     - the core side sees a noc reset
+   * - 7 to 4
+     -
+     - reserved, read as 0
+
+Writing 1 to a STATUS bit clears it, and writing 0 leaves it. A bit whose
+condition is present in the cycle of the write stays set. The counters are
+32 bits and wrap. Counters are read from core_clk, and the events counted on
+the noc side reach them through the clock crossing. A counter is exact once
+16 core cycles have passed without an event that it counts.
+
+A tile address is {BASE, 8'h00} + (ty x tiles_x + tx) x 256, modulo 2^40,
+where tiles_x is 480 at level 0 and 240 at level 1. Each AR ends in one of
+three ways: the tile is installed (FILLS_DONE), the fill is retired
+after an error response or a noc reset (FILL_ERRORS), or the rows are dropped
+because an invalidation cancelled the entry, which neither counter counts. A
+noc reset also retires requests that were still waiting in the crossing and
+had not reached AR, and counts them in FILL_ERRORS.
+
+
+AXI4 reads
+==========
+
+Each fill is one AR of eight beats of 32 bytes for one tile, with the reorder
+slot as its ID. At most 16 reads are outstanding, one for each ID, and an ID
+is used again only after all beats of its last read have arrived. Beats of
+different IDs may arrive in any order and interleave. axi_rready is high
+whenever noc_clk is out of reset, because each outstanding read has room
+reserved in the reorder buffer. A burst with an error response on any beat is
+still taken in full and installs nothing.
+
+
+Resets
+======
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Behaviour at the ports
+   * - core_rst_n low
+     - rd<p>_req_ready and cand_ready are low at every edge at which
+       core_rst_n is low. A response or status packet that is presented when
+       the reset asserts may transfer at the first edge at which core_rst_n
+       is low, and none is presented after it. Requests in flight get no
+       response, and queued status packets are lost.
+   * - core_rst_n rises
+     - rd<p>_req_ready and cand_ready are low at the first two edges after
+       it rises and high by the sixth. All entries are INVALID, so reads miss
+       until fills arrive. Registers, counters and sticky bits hold their
+       reset values.
+   * - core reset alone, noc_clk running
+     - An AR already presented stays until it is accepted. axi_rready stays
+       high, and the beats of all reads issued before the reset are taken
+       and dropped without setting any status bit. No AR is issued until all
+       of them have arrived.
+   * - noc_rst_n low
+     - axi_arvalid and axi_rready are low at every edge at which noc_rst_n is
+       low. noc_rst_n must be asserted only together with a reset of the
+       attached interconnect port, which discards all outstanding reads, so
+       no beat arrives afterwards for a read issued before it. All fills in
+       flight are retired without an install and counted in FILL_ERRORS, and
+       NOC_RESET is set. The read ports and streams are not affected.
+   * - noc_rst_n rises
+     - axi_rready is high by the sixth noc_clk edge. Queued fill requests are
+       issued once the core side has seen the noc side idle.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - Two or more ports read one word of one bank in one cycle
+     - One bank read serves all of them, with no delay.
+   * - Two or more ports read different words of one bank in one cycle
+     - The bank serves one port a cycle in round-robin order, and the others
+       retry. Which port goes first is free. A delayed port's response and
+       its later responses are late, and data and hit are unaffected.
+   * - One half of a row loses arbitration and the other does not
+     - The response waits for both halves and leaves in request order.
+   * - Read of a tile whose entry is PENDING, cancelled or not
+     - The row misses and the data is 0.
+   * - Read of a tile whose fill completes in the cycle of its compare
+     - The row misses. A later compare hits and reads the new rows.
+   * - Read waiting in a slice while its entry is allocated to another tile
+       or invalidated
+     - The row misses. A read that has already passed arbitration returns
+       the row that it found, with hit = 1.
+   * - Read accepted between an INVALIDATE word and its INV_DONE packet
+     - The row may hit the old frame, hit the new frame or miss.
+   * - Read accepted at or after the edge at which INV_DONE is first
+       presented
+     - Never returns the old frame of an invalidated reference.
+   * - Two footprints over one tile
+     - Rows are broadcast one a cycle, so the adds fall in different cycles.
+       Saturating adds of positive weights give the same score in either
+       order.
+   * - Allocation and a score add or halving of one entry in one cycle
+     - The allocation wins, and the entry holds the allocated score.
+   * - Allocation and invalidation of one entry in one cycle
+     - The entry is allocated, then cancelled if its reference is in the
+       mask, and its fill installs nothing.
+   * - Invalidation of a reference with fills in flight
+     - VALID entries become INVALID at once. PENDING entries are cancelled,
+       their rows are dropped, and they become INVALID when the fill retires.
+       Neither FILLS_DONE nor FILL_ERRORS counts them.
+   * - Invalidation in the cycle in which the last row of a fill is counted
+     - The entry becomes INVALID and FILLS_DONE does not count it.
+   * - Fill row and reads of its bank
+     - Reads go first. A row that has waited 8 cycles takes the bank, and the
+       read it displaces waits one cycle, so that port's response and later
+       ones are late by one cycle.
+   * - Two fill rows for one bank in one cycle
+     - One is written and the other waits.
+   * - CFG_WRITE followed by CFG_READ of the same register
+     - The read returns the written value, because packets take effect in
+       stream order.
+   * - CFG_WRITE of 1 to a STATUS bit in the cycle its condition occurs
+     - The bit stays set.
+   * - CFG_READ of a counter or STATUS while events occur
+     - The value is sampled at one edge between the edge that accepts the
+       CFG_READ word and the edge at which READ_DATA is first presented. An
+       event in that interval may or may not be included. The sticky bits in
+       [55:48] are sampled the same way, so they may differ from [7:0].
+   * - CFG_WRITE of QUOTA or PROTECT while footprint rows are in flight
+     - Rows sent after the predictor sees the value use it. After any change
+       of the protected reference the predictor accepts no victim for
+       8 cycles.
+   * - CFG_WRITE of BASE while fills of that reference are queued
+     - A fill uses the BASE value at the time its request leaves the
+       fill-request queue. Which fills see the new value is free, so BASE is
+       changed only before an INVALIDATE of the reference.
+   * - Transfer offered in the cycle a reset asserts
+     - Not accepted. Ready is low at every edge at which the reset is low.
+   * - Transfer offered in the first cycle after a reset ends
+     - Not accepted at that edge, because ready is still low. It is accepted
+       at the first edge at which ready is high, if still offered, and a read
+       then misses with the usual latency.
