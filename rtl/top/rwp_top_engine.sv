@@ -1,0 +1,262 @@
+module rwp_top_engine
+  import rwp_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        offer_valid,
+  input  logic [3:0]                  offer_slot,
+  input  logic [1:0]                  offer_slice,
+  input  logic [ENTRY_W-1:0]          offer_entry,
+  output logic                        offer_take,
+  output logic [ROB_SLOTS-1:0]        engine_release,
+
+  output logic                        even_read,
+  output logic [6:0]                  even_address,
+  input  logic [ROW_W-1:0]            even_data,
+  output logic                        odd_read,
+  output logic [6:0]                  odd_address,
+  input  logic [ROW_W-1:0]            odd_data,
+
+  output logic [SLICES*LANES-1:0]     fw_valid,
+  output logic [LANES*ENTRY_W-1:0]    fw_entry,
+  output logic [LANES*4-1:0]          fw_row,
+  output logic [LANES*ROW_W-1:0]      fw_data,
+  input  logic [SLICES*LANES-1:0]     fw_credit,
+
+  output logic                        busy
+);
+
+  localparam int CONTEXTS = 3;
+  localparam int BEATS = 8;
+  localparam int CREDIT_W = $clog2(FILL_POOL + 1);
+
+  logic                   context_valid [CONTEXTS];
+  logic [3:0]             context_slot [CONTEXTS];
+  logic [1:0]             context_slice [CONTEXTS];
+  logic [ENTRY_W-1:0]     context_entry [CONTEXTS];
+  logic [3:0]             context_even [CONTEXTS];
+  logic [3:0]             context_odd [CONTEXTS];
+
+  logic [CREDIT_W-1:0]    credit [SLICES];
+  logic [SLICES*LANES-1:0] credit_return;
+
+  logic                   even_found;
+  logic [1:0]             even_pick;
+  logic                   odd_found;
+  logic [1:0]             odd_pick;
+  logic                   load_found;
+  logic [1:0]             load_pick;
+  logic [CONTEXTS-1:0]    finishing;
+
+  logic                   even_valid;
+  logic [3:0]             even_slot;
+  logic [2:0]             even_beat;
+  logic [1:0]             even_slice;
+  logic [ENTRY_W-1:0]     even_entry;
+  logic                   odd_valid;
+  logic [3:0]             odd_slot;
+  logic [2:0]             odd_beat;
+  logic [1:0]             odd_slice;
+  logic [ENTRY_W-1:0]     odd_entry;
+
+  logic                   even_meta_valid;
+  logic [1:0]             even_meta_slice;
+  logic [ENTRY_W-1:0]     even_meta_entry;
+  logic [3:0]             even_meta_row;
+  logic                   odd_meta_valid;
+  logic [1:0]             odd_meta_slice;
+  logic [ENTRY_W-1:0]     odd_meta_entry;
+  logic [3:0]             odd_meta_row;
+
+  // lane picks
+  always_comb begin
+    even_found = 1'b0;
+    even_pick = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (context_valid[c] && (context_even[c] != 4'(BEATS)) && (credit[context_slice[c]] != '0)) begin
+        even_found = 1'b1;
+        even_pick = 2'(c);
+      end
+    end
+  end
+
+  always_comb begin
+    odd_found = 1'b0;
+    odd_pick = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      logic shared;
+      shared = even_found && (context_slice[even_pick] == context_slice[c]);
+      if (context_valid[c] && (context_odd[c] != 4'(BEATS))
+          && (credit[context_slice[c]] > (shared ? CREDIT_W'(1) : CREDIT_W'(0)))) begin
+        odd_found = 1'b1;
+        odd_pick = 2'(c);
+      end
+    end
+  end
+
+  // contexts finish on their last scheduled row
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      logic [3:0] even_next;
+      logic [3:0] odd_next;
+      even_next = context_even[c] + 4'((even_found && (even_pick == 2'(c))) ? 1 : 0);
+      odd_next = context_odd[c] + 4'((odd_found && (odd_pick == 2'(c))) ? 1 : 0);
+      finishing[c] = context_valid[c] && (even_next == 4'(BEATS)) && (odd_next == 4'(BEATS));
+    end
+    engine_release = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (finishing[c]) begin
+        engine_release[context_slot[c]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    load_found = 1'b0;
+    load_pick = '0;
+    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+      if (!context_valid[c]) begin
+        load_found = 1'b1;
+        load_pick = 2'(c);
+      end
+    end
+  end
+
+  assign offer_take = offer_valid && load_found;
+
+  // contexts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        context_valid[c] <= 1'b0;
+        context_even[c] <= '0;
+        context_odd[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (even_found && (even_pick == 2'(c))) begin
+          context_even[c] <= context_even[c] + 1'b1;
+        end
+        if (odd_found && (odd_pick == 2'(c))) begin
+          context_odd[c] <= context_odd[c] + 1'b1;
+        end
+        if (finishing[c]) begin
+          context_valid[c] <= 1'b0;
+        end
+        if (offer_take && (load_pick == 2'(c))) begin
+          context_valid[c] <= 1'b1;
+          context_even[c] <= '0;
+          context_odd[c] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (offer_take && (load_pick == 2'(c))) begin
+        context_slot[c] <= offer_slot;
+        context_slice[c] <= offer_slice;
+        context_entry[c] <= offer_entry;
+      end
+    end
+  end
+
+  // credits per slice pool
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        credit[s] <= CREDIT_W'(FILL_POOL);
+      end
+    end else begin
+      credit_return <= fw_credit;
+      for (int s = 0; s < SLICES; s++) begin
+        logic [1:0] taken;
+        logic [1:0] returned;
+        taken = 2'((even_found && (context_slice[even_pick] == 2'(s))) ? 1 : 0)
+              + 2'((odd_found && (context_slice[odd_pick] == 2'(s))) ? 1 : 0);
+        returned = 2'(credit_return[s*LANES]) + 2'(credit_return[s*LANES+1]);
+        credit[s] <= credit[s] - CREDIT_W'(taken) + CREDIT_W'(returned);
+      end
+    end
+  end
+
+  // reorder-buffer reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      even_valid <= 1'b0;
+      odd_valid <= 1'b0;
+      even_meta_valid <= 1'b0;
+      odd_meta_valid <= 1'b0;
+    end else begin
+      even_valid <= even_found;
+      odd_valid <= odd_found;
+      even_meta_valid <= even_valid;
+      odd_meta_valid <= odd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (even_found) begin
+      even_slot <= context_slot[even_pick];
+      even_beat <= context_even[even_pick][2:0];
+      even_slice <= context_slice[even_pick];
+      even_entry <= context_entry[even_pick];
+    end
+    if (odd_found) begin
+      odd_slot <= context_slot[odd_pick];
+      odd_beat <= context_odd[odd_pick][2:0];
+      odd_slice <= context_slice[odd_pick];
+      odd_entry <= context_entry[odd_pick];
+    end
+    even_meta_slice <= even_slice;
+    even_meta_entry <= even_entry;
+    even_meta_row <= {even_beat, 1'b0};
+    odd_meta_slice <= odd_slice;
+    odd_meta_entry <= odd_entry;
+    odd_meta_row <= {odd_beat, 1'b1};
+  end
+
+  assign even_read = even_valid;
+  assign even_address = {even_slot, even_beat};
+  assign odd_read = odd_valid;
+  assign odd_address = {odd_slot, odd_beat};
+
+  // rows to the slices
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fw_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        fw_valid[s*LANES] <= even_meta_valid && (even_meta_slice == 2'(s));
+        fw_valid[s*LANES+1] <= odd_meta_valid && (odd_meta_slice == 2'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (even_meta_valid) begin
+      fw_entry[0 +: ENTRY_W] <= even_meta_entry;
+      fw_row[0 +: 4] <= even_meta_row;
+      fw_data[0 +: ROW_W] <= even_data;
+    end
+    if (odd_meta_valid) begin
+      fw_entry[ENTRY_W +: ENTRY_W] <= odd_meta_entry;
+      fw_row[4 +: 4] <= odd_meta_row;
+      fw_data[ROW_W +: ROW_W] <= odd_data;
+    end
+  end
+
+  always_comb begin
+    busy = even_valid | odd_valid | even_meta_valid | odd_meta_valid | (|fw_valid) | (|credit_return);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      busy = busy | context_valid[c];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      busy = busy | (credit[s] != CREDIT_W'(FILL_POOL));
+    end
+  end
+
+endmodule
