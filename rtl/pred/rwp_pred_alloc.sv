@@ -38,6 +38,7 @@ module rwp_pred_alloc
   localparam logic [3:0] HISTORY_LAST_AGE = 4'd15;
   localparam int RECORD_W = 3 + 1 + 9 + 9 + 4 + SCORE_W;
   localparam int COLUMNS = 16;
+  localparam int PAIRS = BANKS * (BANKS - 1) / 2;
 
   logic [DELAY:1]            delay_valid;
   logic [DELAY:1][RECORD_W-1:0] delay_row;
@@ -81,12 +82,99 @@ module rwp_pred_alloc
 
   assign {answer_ref, answer_level, answer_ty, answer_tx, answer_span, answer_weight} = delay_row[DELAY];
 
+  // column j lives in slice (tx + j) mod 4, presence bit j / 4 there
+  logic [COLUMNS-1:0][1:0] answer_owner;
+  logic [COLUMNS-1:0]      missing;
+
+  always_comb begin
+    for (int j = 0; j < COLUMNS; j++) begin
+      answer_owner[j] = answer_tx[1:0] + 2'(j);
+      missing[j] = 4'(j) <= answer_span && pr_valid[answer_owner[j]] && !pr_present[4 * answer_owner[j] + j / 4];
+    end
+  end
+
+  // stage 1: candidate order of each slice, before the hold mask is known
+  logic [SLICES-1:0][BANKS-1:0]            order_free_next;
+  logic [SLICES-1:0][BANKS-1:0]            order_scored_next;
+  logic [SLICES-1:0][BANKS-1:0]            order_acceptable_next;
+  logic [SLICES-1:0][BANKS-1:0][BANKS-1:0] order_below_next;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_order
+    rwp_pred_victim_order u_victim_order (
+      .candidate_valid(vc_valid[s * BANKS +: BANKS]),
+      .candidate_free(vc_free[s * BANKS +: BANKS]),
+      .candidate_score(vc_score[s * 8 * BANKS +: 8 * BANKS]),
+      .limit_valid(limit_valid),
+      .limit(limit),
+      .free(order_free_next[s]),
+      .scored(order_scored_next[s]),
+      .acceptable(order_acceptable_next[s]),
+      .below(order_below_next[s])
+    );
+  end
+
+  logic                                    order_valid;
+  logic [2:0]                              order_ref;
+  logic                                    order_level;
+  logic [8:0]                              order_ty;
+  logic [8:0]                              order_tx;
+  logic [4:0]                              order_next_block;
+  logic [SCORE_W-1:0]                      order_weight;
+  logic [COLUMNS-1:0]                      order_missing;
+  logic [SLICES-1:0][BANKS-1:0]            order_free;
+  logic [SLICES-1:0][BANKS-1:0]            order_scored;
+  logic [SLICES-1:0][BANKS-1:0]            order_acceptable;
+  logic [SLICES-1:0][BANKS-1:0][BANKS-1:0] order_below;
+  logic [SLICES-1:0][PAIRS-1:0]            order_pairs;
+  logic [SLICES-1:0][BANKS-1:0][3:0]       order_slots;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_valid <= 1'b0;
+    end else begin
+      order_valid <= delay_valid[DELAY];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_ref <= answer_ref;
+    order_level <= answer_level;
+    order_ty <= answer_ty;
+    order_tx <= answer_tx;
+    order_next_block <= answer_tx[8:4] + 1'b1;
+    order_weight <= answer_weight;
+    order_missing <= missing;
+    order_free <= order_free_next;
+    order_scored <= order_scored_next;
+    order_acceptable <= order_acceptable_next;
+    order_slots <= vc_slot;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0, k = 0; b < BANKS; b++) begin
+        for (int j = b + 1; j < BANKS; j++, k++) begin
+          order_pairs[s][k] <= order_below_next[s][b][j];
+        end
+      end
+    end
+  end
+
+  // only the upper triangle is kept; the victim search derives the rest
+  always_comb begin
+    order_below = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0, k = 0; b < BANKS; b++) begin
+        for (int j = b + 1; j < BANKS; j++, k++) begin
+          order_below[s][b][j] = order_pairs[s][k];
+        end
+      end
+    end
+  end
+
   // banks held after an allocation
   logic [SLICES-1:0][BANKS-1:0]      hold_mask;
   logic [SLICES-1:0][BANKS-1:0]      hold_held;
   logic [SLICES-1:0][BANKS-1:0][2:0] hold_count;
 
-  // victim of each slice, and a second one without the bank that stage 2 may take this cycle
+  // stage 2: victim of each slice, and a second one without the bank that stage 3 may take this cycle
   logic [SLICES-1:0]            victim_ok;
   logic [SLICES-1:0][BANKS-1:0] victim_chosen;
   logic [SLICES-1:0][BANKS-1:0] after_mask;
@@ -98,29 +186,27 @@ module rwp_pred_alloc
     assign after_mask[s] = hold_mask[s] | slice_chosen[s];
 
     rwp_pred_victim u_victim (
-      .candidate_valid(vc_valid[s * BANKS +: BANKS]),
-      .candidate_free(vc_free[s * BANKS +: BANKS]),
-      .candidate_score(vc_score[s * 8 * BANKS +: 8 * BANKS]),
+      .candidate_free(order_free[s]),
+      .candidate_scored(order_scored[s]),
+      .candidate_acceptable(order_acceptable[s]),
+      .candidate_below(order_below[s]),
       .hold(hold_mask[s]),
-      .limit_valid(limit_valid),
-      .limit(limit),
       .ok(victim_ok[s]),
       .chosen(victim_chosen[s])
     );
 
     rwp_pred_victim u_victim_after (
-      .candidate_valid(vc_valid[s * BANKS +: BANKS]),
-      .candidate_free(vc_free[s * BANKS +: BANKS]),
-      .candidate_score(vc_score[s * 8 * BANKS +: 8 * BANKS]),
+      .candidate_free(order_free[s]),
+      .candidate_scored(order_scored[s]),
+      .candidate_acceptable(order_acceptable[s]),
+      .candidate_below(order_below[s]),
       .hold(after_mask[s]),
-      .limit_valid(limit_valid),
-      .limit(limit),
       .ok(after_ok[s]),
       .chosen(after_chosen[s])
     );
   end
 
-  // tiles allocated in the last 16 cycles
+  // tiles allocated in the last 16 cycles, including the one granted last cycle
   logic [HISTORY-1:0]       history_valid;
   logic [HISTORY-1:0][2:0]  history_ref;
   logic [HISTORY-1:0]       history_level;
@@ -128,33 +214,27 @@ module rwp_pred_alloc
   logic [HISTORY-1:0][8:0]  history_ty;
   logic [HISTORY-1:0][3:0]  history_age;
 
-  logic [COLUMNS-1:0] duplicate;
-  logic [COLUMNS-1:0] missing;
-  logic [HISTORY-1:0][8:0] history_offset;
+  logic [COLUMNS-1:0]      duplicate;
+  logic [HISTORY-1:0]      history_same;
+  logic [HISTORY-1:0]      history_near;
+  logic [HISTORY-1:0][3:0] history_offset;
 
+  // tx + j spans at most two 16-tile blocks, so a 4-bit offset and the block numbers replace a 9-bit subtraction
   always_comb begin
     duplicate = '0;
     for (int h = 0; h < HISTORY; h++) begin
-      history_offset[h] = history_tx[h] - answer_tx;
+      history_same[h] = history_valid[h] && history_ref[h] == order_ref && history_level[h] == order_level
+                        && history_ty[h] == order_ty;
+      history_near[h] = history_tx[h][3:0] >= order_tx[3:0] ? history_tx[h][8:4] == order_tx[8:4]
+                                                            : history_tx[h][8:4] == order_next_block;
+      history_offset[h] = history_tx[h][3:0] - order_tx[3:0];
       for (int j = 0; j < COLUMNS; j++) begin
-        duplicate[j] = duplicate[j] | (history_valid[h] && history_ref[h] == answer_ref
-                                       && history_level[h] == answer_level && history_ty[h] == answer_ty
-                                       && history_offset[h] == 9'(j));
+        duplicate[j] = duplicate[j] | (history_same[h] && history_near[h] && history_offset[h] == 4'(j));
       end
     end
   end
 
-  // column j lives in slice (tx + j) mod 4, presence bit j / 4 there
-  logic [COLUMNS-1:0][1:0] answer_owner;
-
-  always_comb begin
-    for (int j = 0; j < COLUMNS; j++) begin
-      answer_owner[j] = answer_tx[1:0] + 2'(j);
-      missing[j] = 4'(j) <= answer_span && pr_valid[answer_owner[j]] && !pr_present[4 * answer_owner[j] + j / 4];
-    end
-  end
-
-  // stage 1 registers
+  // stage 2 registers
   logic                               choice_valid;
   logic [2:0]                         choice_ref;
   logic                               choice_level;
@@ -172,25 +252,25 @@ module rwp_pred_alloc
     if (!rst_n) begin
       choice_valid <= 1'b0;
     end else begin
-      choice_valid <= delay_valid[DELAY];
+      choice_valid <= order_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    choice_ref <= answer_ref;
-    choice_level <= answer_level;
-    choice_ty <= answer_ty;
-    choice_tx <= answer_tx;
-    choice_weight <= answer_weight;
-    choice_column <= missing & ~duplicate;
+    choice_ref <= order_ref;
+    choice_level <= order_level;
+    choice_ty <= order_ty;
+    choice_tx <= order_tx;
+    choice_weight <= order_weight;
+    choice_column <= order_missing & ~duplicate;
     choice_ok <= victim_ok;
     choice_chosen <= victim_chosen;
     choice_after_ok <= after_ok;
     choice_after_chosen <= after_chosen;
-    choice_slots <= vc_slot;
+    choice_slots <= order_slots;
   end
 
-  // stage 2: a slice that took an allocation last cycle offers its second victim
+  // stage 3: a slice that took an allocation last cycle offers its second victim
   logic [SLICES-1:0]             slice_ok;
   logic [SLICES-1:0]             taken;
   logic [SLICES-1:0][BANK_W-1:0] slice_bank;
@@ -276,7 +356,7 @@ module rwp_pred_alloc
     end
   end
 
-  // a bank is held for the eight cycles after its allocation; the first of them comes from taken
+  // a bank is held for the nine cycles after its allocation, one more than the loop; the first of them comes from taken
   logic [SLICES-1:0][BANKS-1:0] last_chosen;
   logic [SLICES-1:0][BANKS-1:0] last_taken;
 
@@ -300,7 +380,7 @@ module rwp_pred_alloc
         for (int b = 0; b < BANKS; b++) begin
           if (last_taken[s][b]) begin
             hold_held[s][b] <= 1'b1;
-            hold_count[s][b] <= 3'd6;
+            hold_count[s][b] <= 3'd7;
           end else if (hold_count[s][b] != '0) begin
             hold_count[s][b] <= hold_count[s][b] - 1'b1;
           end else begin
@@ -344,6 +424,6 @@ module rwp_pred_alloc
     end
   end
 
-  assign busy = (|delay_valid) || choice_valid || (|taken) || fq_valid || (|hold_held) || (|history_valid) || credit_return;
+  assign busy = (|delay_valid) || order_valid || choice_valid || (|taken) || fq_valid || (|hold_held) || (|history_valid) || credit_return;
 
 endmodule

@@ -10,7 +10,7 @@ module rwp_pred_protect (
 );
 
   // loop depth from the fp registers to al_*, plus margin
-  localparam logic [3:0] GUARD_CYCLES = 4'd8;
+  localparam logic [3:0] GUARD_CYCLES = 4'd9;
 
   logic       changed;
   logic [3:0] guard_count;
