@@ -1,0 +1,134 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+LEVELS := rwp_slice rwp_pred rwp_top
+PARTITIONS := rwp_slice rwp_pred
+CORNERS := ss tt ff
+
+# cell libraries by corner
+VTS := RVT LVT SLVT
+corner_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBS_ss := $(call corner_libs,SS)
+LIBS_tt := $(call corner_libs,TT)
+LIBS_ff := $(call corner_libs,FF)
+
+# the memories have typical views only, read at every corner
+MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+MACRO_LIBS_ss := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LIBS_tt := $(MACRO_LIBS_ss)
+MACRO_LIBS_ff := $(MACRO_LIBS_ss)
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+# no scan flops, clock gates or latches from synthesis and repair, and no cells
+# too small to reach; DFFHQx4 has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DLL* DHL*
+export DONT_USE
+
+# sources by level
+RTL_COMMON := rtl/common/rwp_pkg.sv $(filter-out rtl/common/rwp_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_rwp_slice := $(RTL_COMMON) $(sort $(wildcard rtl/slice/*.sv))
+RTL_rwp_pred := $(RTL_COMMON) $(sort $(wildcard rtl/pred/*.sv))
+RTL_rwp_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/rwp_slice.sv rtl/pred/rwp_pred.sv
+BLACKBOXES_rwp_top := rwp_slice rwp_pred
+
+SDC_rwp_slice ?= flow/constraints/rwp_slice_func.sdc
+SDC_rwp_pred ?= flow/constraints/rwp_pred_func.sdc
+SDC_rwp_top ?= flow/constraints/rwp_top_func.sdc
+
+# partition abstracts for the top
+BLOCK_LEFS_rwp_top := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
+BLOCK_LIBS_rwp_top := $(foreach level,$(PARTITIONS),build/$(level)/$(level)_ss.lib)
+
+include tools/tools.mk
+
+# content sums: a stage reruns only when the content of an input changed
+sums = $(patsubst %,build/$(1)/sums/%.md5,$(2))
+
+define level_rules
+build/$(1)/sums/%.md5: % FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/synth.v: $(call sums,$(1),$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl)
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "synthesis of $(1)"
+	@$$(call synthesize,$(1))
+
+build/$(1)/floorplan.odb: $(call sums,$(1),build/$(1)/synth.v $(SDC_$(1)) \
+    flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/grid.tcl \
+    $(wildcard flow/$(1)/outline.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl flow/$(1)/grid.tcl) $(BLOCK_LEFS_$(1)))
+	@echo "floorplan of $(1)"
+	@$$(call layout,floorplan,$(1))
+
+build/$(1)/scan.odb: $(call sums,$(1),build/$(1)/floorplan.odb flow/scan.tcl)
+	@echo "scan of $(1)"
+	@$$(call layout,scan,$(1))
+
+build/$(1)/global.odb: $(call sums,$(1),build/$(1)/scan.odb $(SDC_$(1)) \
+    flow/global.tcl flow/$(1)/place.tcl $(BLOCK_LIBS_$(1)))
+	@echo "global of $(1)"
+	@$$(call layout,global,$(1))
+
+build/$(1)/placed.odb: $(call sums,$(1),build/$(1)/global.odb $(SDC_$(1)) flow/place.tcl)
+	@echo "placement of $(1)"
+	@$$(call layout,place,$(1))
+	@$$(call check_constraints,$(1))
+
+build/$(1)/placed.def: build/$(1)/placed.odb ;
+
+build/$(1)/placed.png: $(call sums,$(1),build/$(1)/placed.def flow/pictures.tcl)
+	@echo "picture of $(1)"
+	@DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/pictures.tcl > build/$(1)/logs/pictures.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# partition views for the top, written from the placed database
+define view_rules
+build/$(1)/$(1)_ss.lib: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) flow/abstract.tcl)
+	@echo "slow view of $(1)"
+	@$$(call abstract,$(1),ss)
+
+build/$(1)/$(1)_tt.lib: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) flow/abstract.tcl)
+	@echo "typical view of $(1)"
+	@$$(call abstract,$(1),tt)
+
+build/$(1)/$(1)_ff.lib: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) flow/abstract.tcl)
+	@echo "fast view of $(1)"
+	@$$(call abstract,$(1),ff)
+
+build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib ;
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# a failed stage leaves no database behind
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE synth synth-slice synth-pred synth-top place place-slice place-pred place-top ci-flow views clean-flow
+FORCE:
+
+synth-slice: build/rwp_slice/synth.v
+synth-pred: build/rwp_pred/synth.v
+synth-top: build/rwp_top/synth.v
+synth: synth-slice synth-pred synth-top
+
+place-slice: build/rwp_slice/placed.png
+place-pred: build/rwp_pred/placed.png
+place-top: build/rwp_top/placed.png
+place: $(LEVELS:%=build/%/placed.png) views
+
+views: $(foreach level,$(PARTITIONS),$(CORNERS:%=build/$(level)/$(level)_%.lib))
+
+ci-flow: place
+
+clean-flow:
+	rm -rf $(LEVELS:%=build/%)
