@@ -1,7 +1,7 @@
 package rwp_pkg;
 
   // sizing
-  localparam int BANKS = 8;
+  localparam int BANKS = 7;
   localparam int SLOTS = 16;
   localparam int ENTRIES = BANKS * SLOTS;
   localparam int ENTRY_W = $clog2(ENTRIES);
@@ -35,9 +35,9 @@ package rwp_pkg;
   localparam int ROB_SLOTS = 16;
 
   // scan chains per level
-  localparam int SLICE_CHAINS = 8;
-  localparam int PRED_CHAINS = 4;
-  localparam int TOP_CHAINS = 8;
+  localparam int SLICE_CHAINS = 11;
+  localparam int PRED_CHAINS = 6;
+  localparam int TOP_CHAINS = 20;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + PRED_CHAINS + TOP_CHAINS;
 
   // candidate-stream packet types, cand_data[63:60]
