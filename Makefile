@@ -45,8 +45,21 @@ SDC_rwp_top ?= flow/constraints/rwp_top_func.sdc
 # partition abstracts for the top
 BLOCK_LEFS_rwp_top := $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef)
 BLOCK_LIBS_rwp_top := $(foreach level,$(PARTITIONS),build/$(level)/$(level)_ss.lib)
+BLOCK_FAST_LIBS_rwp_top := $(foreach level,$(PARTITIONS),build/$(level)/$(level)_ff.lib)
+BLOCK_GDS_rwp_top := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
+
+# layout streaming: the memories have no layout
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ALLOW_EMPTY := fake.*
+
+# misses that may stand while they are listed as pending
+PENDING := $(wildcard signoff/pending tb/pending)
 
 include tools/tools.mk
+include model/murphi/model.mk
 
 # content sums: a stage reruns only when the content of an input changed
 sums = $(patsubst %,build/$(1)/sums/%.md5,$(2))
@@ -86,23 +99,64 @@ build/$(1)/placed.def: build/$(1)/placed.odb ;
 
 build/$(1)/placed.png: $(call sums,$(1),build/$(1)/placed.def flow/pictures.tcl)
 	@echo "picture of $(1)"
-	@DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/pictures.tcl > build/$(1)/logs/pictures.log 2>&1
+	@$$(call picture,$(1),placed)
+
+build/$(1)/cts.odb: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) \
+    flow/cts.tcl flow/$(1)/cts.tcl $(BLOCK_LIBS_$(1)) $(BLOCK_FAST_LIBS_$(1)))
+	@echo "clock tree of $(1)"
+	@$$(call layout,cts,$(1))
+
+build/$(1)/final.odb: $(call sums,$(1),build/$(1)/cts.odb $(SDC_$(1)) flow/route.tcl)
+	@echo "routing of $(1)"
+	@$$(call layout,route,$(1))
+
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final_ss.spef build/$(1)/final_tt.spef build/$(1)/final_ff.spef: build/$(1)/final.odb ;
+
+build/$(1)/final.gds: $(call sums,$(1),build/$(1)/final.def flow/stream.py $(BLOCK_GDS_$(1)))
+	@echo "layout stream of $(1)"
+	@klayout -zz -rd design=$(1) -rd tech_file=$(KLAYOUT_TECH) -rd def_file=build/$(1)/final.def \
+	  -rd lef_files="$$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$(1)))" \
+	  -rd gds_files="$(CELL_GDS) $(BLOCK_GDS_$(1))" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out_file=build/$(1)/final.gds -r flow/stream.py > build/$(1)/logs/stream.log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/stream.log; false; }
+
+build/$(1)/final.png: $(call sums,$(1),build/$(1)/final.def flow/pictures.tcl)
+	@echo "routed picture of $(1)"
+	@$$(call picture,$(1),final)
+
+route-check-$(1): build/$(1)/final.odb
+	@$$(call route_check,$(1))
 endef
+
+# picture of a stage: $(call picture,LEVEL,STAGE)
+picture = DESIGN=$(1) BUILD_DIR=build/$(1) PLATFORM_DIR=$(PLATFORM_DIR) STAGE=$(2) \
+  MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -exit flow/pictures.tcl > build/$(1)/logs/pictures_$(2).log 2>&1
+
+# the routed level fails on an unrouted net, a router violation or negative slack, unless it is pending
+route_check = awk -v level=$(1) -v summary=build/$(1)/reports/route_summary.txt ' \
+  FILENAME != summary { if ($$0 !~ /^\#/ && NF) { key = $$1; gsub(/\*/, ".*", key); pending[key] = 1 }; next } \
+  function judge(item, value) { \
+    for (key in pending) if ((level ":flow:" item) ~ ("^" key "$$")) { print "pending  " level " " item " " value; return } \
+    print "FAIL  " level " " item " " value; failed = 1 } \
+  $$1 == "unrouted_nets" && $$2 > 0 { judge("unrouted_nets", $$2) } \
+  $$1 == "router_drc" && $$2 > 0 { judge("router_drc", $$2) } \
+  $$1 ~ /^(ss_setup|ss_hold|ff_hold)_wns_ps$$/ && $$2 < 0 { judge($$1, $$2) } \
+  END { if (!failed) print "PASS  " level " routed"; exit failed }' \
+  $(PENDING) build/$(1)/reports/route_summary.txt
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # partition views for the top, written from the placed database
 define view_rules
-build/$(1)/$(1)_ss.lib: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) flow/abstract.tcl)
+build/$(1)/$(1)_ss.lib: $(call sums,$(1),build/$(1)/final.odb $(SDC_$(1)) flow/abstract.tcl)
 	@echo "slow view of $(1)"
 	@$$(call abstract,$(1),ss)
 
-build/$(1)/$(1)_tt.lib: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) flow/abstract.tcl)
+build/$(1)/$(1)_tt.lib: $(call sums,$(1),build/$(1)/final.odb $(SDC_$(1)) flow/abstract.tcl)
 	@echo "typical view of $(1)"
 	@$$(call abstract,$(1),tt)
 
-build/$(1)/$(1)_ff.lib: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) flow/abstract.tcl)
+build/$(1)/$(1)_ff.lib: $(call sums,$(1),build/$(1)/final.odb $(SDC_$(1)) flow/abstract.tcl)
 	@echo "fast view of $(1)"
 	@$$(call abstract,$(1),ff)
 
@@ -113,7 +167,9 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 # a failed stage leaves no database behind
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE synth synth-slice synth-pred synth-top place place-slice place-pred place-top ci-flow views clean-flow
+.PHONY: FORCE synth synth-slice synth-pred synth-top place place-slice place-pred place-top \
+  cts route route-slice route-pred route-top route-check ci-flow views clean-flow \
+  $(LEVELS:%=route-check-%)
 FORCE:
 
 synth-slice: build/rwp_slice/synth.v
@@ -124,11 +180,21 @@ synth: synth-slice synth-pred synth-top
 place-slice: build/rwp_slice/placed.png
 place-pred: build/rwp_pred/placed.png
 place-top: build/rwp_top/placed.png
-place: $(LEVELS:%=build/%/placed.png) views
+place: $(LEVELS:%=build/%/placed.png)
 
 views: $(foreach level,$(PARTITIONS),$(CORNERS:%=build/$(level)/$(level)_%.lib))
 
-ci-flow: place
+cts: $(LEVELS:%=build/%/cts.odb)
+
+routed = build/$(1)/final.gds build/$(1)/final.png
+route-slice: $(call routed,rwp_slice)
+route-pred: $(call routed,rwp_pred)
+route-top: $(call routed,rwp_top)
+route: $(foreach level,$(LEVELS),$(call routed,$(level))) views
+
+route-check: $(LEVELS:%=route-check-%)
+
+ci-flow: place route-check
 
 clean-flow:
 	rm -rf $(LEVELS:%=build/%)

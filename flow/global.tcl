@@ -40,34 +40,120 @@ foreach cell [concat $kit_gates [lrepeat $kit_flops SDFHx1] TIELOx1] {
   set kit_area [expr {$kit_area + [master_area [$db findMaster ${cell}_ASAP7_75t_R]]}]
 }
 
-# kits on a square grid fine enough for the reach and the area, each pulled onto the nearest row;
-# a grid cell's corner lies pitch / sqrt(2) from its kit, and 0.75 of the reach leaves room for the pull
+# kit sites only where rows stand, on a square grid sized for the spare area, then more kits wherever
+# a stretch of rows is still beyond the reach; a kit is four rows tall, so its foot stays four rows under the top
 set core [$block getCoreArea]
-set core_width [expr {[$core dx] / double($dbu)}]
-set core_height [expr {[$core dy] / double($dbu)}]
 set kit_reach 20.0
 set spare_share 0.024
-set kit_count [expr {ceil($spare_share * $cell_area / $kit_area)}]
-set pitch [expr {min($kit_reach * sqrt(2) * 0.75, sqrt($core_width * $core_height / $kit_count))}]
-set rows [$block getRows]
-set sites {}
-for {set y [expr {[$core yMin] + $pitch * $dbu / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch * $dbu}]} {
-  for {set x [expr {[$core xMin] + $pitch * $dbu / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch * $dbu}]} {
-    set best ""
-    set best_distance 1e30
-    foreach row $rows {
-      set box [$row getBBox]
-      set row_x [expr {min(max($x, [$box xMin] + 2 * $dbu), [$box xMax] - 2 * $dbu)}]
-      set row_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
-      set distance [expr {hypot($row_x - $x, $row_y - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best [list [expr {int($row_x)}] [$box yMin]]
+set kit_count [expr {int(ceil($spare_share * $cell_area / $kit_area))}]
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_area 0.0
+set row_slots [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box getDX] * [$box getDY] / double($dbu * $dbu)}]
+  dict lappend row_slots [expr {([$box yMin] - [$core yMin]) / $row_pitch}] [list [$box xMin] [$box xMax]]
+}
+
+proc kit_site {x y} {
+  upvar #0 row_slots row_slots core core row_pitch row_pitch dbu dbu
+  set slot [expr {int(floor(($y - [$core yMin]) / double($row_pitch)))}]
+  foreach foot [list $slot [expr {$slot - 1}] [expr {$slot - 2}] [expr {$slot - 3}]] {
+    set span ""
+    foreach level [list $foot [expr {$foot + 1}] [expr {$foot + 2}] [expr {$foot + 3}]] {
+      if {![dict exists $row_slots $level]} {
+        set span ""
+        break
+      }
+      set found ""
+      foreach extent [dict get $row_slots $level] {
+        lassign $extent low high
+        if {$x >= $low && $x <= $high - 2 * $dbu} {
+          set found $extent
+        }
+      }
+      if {$found == ""} {
+        set span ""
+        break
+      }
+      set span $found
+    }
+    if {$span != ""} {
+      return [list [expr {int($x)}] [expr {[$core yMin] + $foot * $row_pitch}]]
+    }
+  }
+  return ""
+}
+
+proc nearest_kit {x y} {
+  upvar #0 kit_buckets kit_buckets bucket bucket
+  set column [expr {int(floor($x / $bucket))}]
+  set line [expr {int(floor($y / $bucket))}]
+  set nearest 1e30
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key [expr {$column + $dx}],[expr {$line + $dy}]
+      if {[dict exists $kit_buckets $key]} {
+        foreach site [dict get $kit_buckets $key] {
+          set nearest [expr {min($nearest, hypot($x - [lindex $site 0], $y - [lindex $site 1]))}]
+        }
       }
     }
-    lappend sites $best
   }
+  return $nearest
 }
+
+proc add_kit {site} {
+  upvar #0 kit_buckets kit_buckets bucket bucket sites sites
+  lappend sites $site
+  lassign $site x y
+  dict lappend kit_buckets [expr {int(floor($x / $bucket))}],[expr {int(floor($y / $bucket))}] $site
+}
+
+set reach_aim [expr {($kit_reach - 1.0) * $dbu}]
+set bucket $reach_aim
+set pitch [expr {min($kit_reach * sqrt(2) * 0.75, sqrt($row_area / $kit_count))}]
+while 1 {
+  set sites {}
+  set kit_buckets [dict create]
+  for {set y [expr {[$core yMin] + $pitch * $dbu / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch * $dbu}]} {
+    for {set x [expr {[$core xMin] + $pitch * $dbu / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch * $dbu}]} {
+      set site [kit_site $x $y]
+      if {$site != ""} {
+        add_kit $site
+      }
+    }
+  }
+  set grid_kits [llength $sites]
+
+  # cover what the grid left beyond the reach, sampled about every micron
+  dict for {level extents} $row_slots {
+    if {$level % 4 != 0} {
+      continue
+    }
+    set y [expr {[$core yMin] + $level * $row_pitch}]
+    foreach extent $extents {
+      lassign $extent low high
+      for {set x $low} {$x < $high} {incr x $dbu} {
+        if {[nearest_kit $x $y] > $reach_aim} {
+          set site [kit_site [expr {min($x + $reach_aim / 2, $high - 2 * $dbu)}] $y]
+          if {$site == ""} {
+            set site [kit_site $x $y]
+          }
+          if {$site != ""} {
+            add_kit $site
+          }
+        }
+      }
+    }
+  }
+  if {[llength $sites] >= $kit_count} {
+    break
+  }
+  set pitch [expr {$pitch * 0.95}]
+}
+puts [format "spares: %d kits on a %.1f um grid over %.1f um2 of rows, %d more for the reach" \
+  $grid_kits $pitch $row_area [expr {[llength $sites] - $grid_kits}]]
 
 set kit 0
 foreach site [lsort -unique $sites] {

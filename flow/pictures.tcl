@@ -1,6 +1,7 @@
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
+set stage $::env(STAGE)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -9,6 +10,6 @@ foreach vt {R L SL} {
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $build/placed.def
+read_def $build/$stage.def
 
-save_image -resolution 0.25 $build/placed.png
+save_image -resolution 0.25 $build/$stage.png

@@ -10,8 +10,8 @@ foreach {name master} [list slice $slice_master pred $pred_master buffer $buffer
 set grid 2.16
 set core_space $grid
 set halo 2.0
-set cut_wires 1400
-set tracks_per_um 30
+set cut_wires 5000
+set tracks_per_um 60
 set spine_height [expr {ceil($cut_wires / double($tracks_per_um) / $grid) * $grid}]
 
 # plain channels between partitions hold no rows
