@@ -79,8 +79,8 @@ module rwp_top
 
   logic [SLICES-1:0]                   read0_lk_valid;
   logic [SLICES*TAG_W-1:0]             read0_lk_tag;
-  logic [3:0]                          read0_lk_row;
-  logic [SEQ_W-1:0]                    read0_lk_seq;
+  logic [SLICES*4-1:0]                 read0_lk_row;
+  logic [SLICES*SEQ_W-1:0]             read0_lk_seq;
   logic [SLICES-1:0]                   read0_rs_valid;
   logic [SLICES-1:0]                   read0_rs_hit;
   logic [SLICES*SEQ_W-1:0]             read0_rs_seq;
@@ -88,8 +88,8 @@ module rwp_top
   logic                                read0_busy;
   logic [SLICES-1:0]                   read1_lk_valid;
   logic [SLICES*TAG_W-1:0]             read1_lk_tag;
-  logic [3:0]                          read1_lk_row;
-  logic [SEQ_W-1:0]                    read1_lk_seq;
+  logic [SLICES*4-1:0]                 read1_lk_row;
+  logic [SLICES*SEQ_W-1:0]             read1_lk_seq;
   logic [SLICES-1:0]                   read1_rs_valid;
   logic [SLICES-1:0]                   read1_rs_hit;
   logic [SLICES*SEQ_W-1:0]             read1_rs_seq;
@@ -97,8 +97,8 @@ module rwp_top
   logic                                read1_busy;
   logic [SLICES-1:0]                   read2_lk_valid;
   logic [SLICES*TAG_W-1:0]             read2_lk_tag;
-  logic [3:0]                          read2_lk_row;
-  logic [SEQ_W-1:0]                    read2_lk_seq;
+  logic [SLICES*4-1:0]                 read2_lk_row;
+  logic [SLICES*SEQ_W-1:0]             read2_lk_seq;
   logic [SLICES-1:0]                   read2_rs_valid;
   logic [SLICES-1:0]                   read2_rs_hit;
   logic [SLICES*SEQ_W-1:0]             read2_rs_seq;
@@ -106,8 +106,8 @@ module rwp_top
   logic                                read2_busy;
   logic [SLICES-1:0]                   read3_lk_valid;
   logic [SLICES*TAG_W-1:0]             read3_lk_tag;
-  logic [3:0]                          read3_lk_row;
-  logic [SEQ_W-1:0]                    read3_lk_seq;
+  logic [SLICES*4-1:0]                 read3_lk_row;
+  logic [SLICES*SEQ_W-1:0]             read3_lk_seq;
   logic [SLICES-1:0]                   read3_rs_valid;
   logic [SLICES-1:0]                   read3_rs_hit;
   logic [SLICES*SEQ_W-1:0]             read3_rs_seq;
@@ -216,12 +216,14 @@ module rwp_top
   logic                                inv_valid;
   logic [6:0]                          inv_refs;
   logic [SLICES*LANES-1:0]             fw_valid;
-  logic [LANES*ENTRY_W-1:0]            fw_entry;
-  logic [LANES*4-1:0]                  fw_row;
-  logic [LANES*ROW_W-1:0]              fw_data;
+  logic [SLICES*LANES*ENTRY_W-1:0]     fw_entry;
+  logic [SLICES*LANES*4-1:0]           fw_row;
+  logic [SLICES*LANES*ROW_W-1:0]       fw_data;
   logic [SLICES*LANES-1:0]             fw_credit;
+  logic [SLICES-1:0]                   pool_empty;
+  logic                                engine_abort;
   logic [SLICES-1:0]                   fr_valid;
-  logic [ENTRY_W-1:0]                  fr_entry;
+  logic [SLICES*ENTRY_W-1:0]           fr_entry;
   logic [SLICES-1:0]                   pr_valid;
   logic [SLICES*4-1:0]                 pr_present;
   logic [SLICES*BANKS-1:0]             vc_valid;
@@ -279,11 +281,10 @@ module rwp_top
     .rst_out_n(noc_rst_sync_n)
   );
 
-  // root clock gate
+  // root clock gate, enabled from registers only. the gate's clock runs ahead of the whole
+  // tree, so an input port cannot reach it in time. inputs that can arrive while the top is
+  // idle have their pin registers on the free clock
   assign root_enable = !core_rst_sync_n
-                     | rd0_req_valid | rd1_req_valid | rd2_req_valid | rd3_req_valid | cand_valid
-                     | fq_valid | pc_credit | (|fw_credit) | (|fill_done)
-                     | (|slice0_rs_valid) | (|slice1_rs_valid) | (|slice2_rs_valid) | (|slice3_rs_valid)
                      | read0_busy | read1_busy | read2_busy | read3_busy
                      | fill_busy | fill_wake | engine_busy | config_busy;
 
@@ -299,6 +300,7 @@ module rwp_top
   // read ports
   rwp_top_read u_read0 (
     .clk(core_gated_clk),
+    .free_clk(core_clk),
     .rst_n(core_rst_sync_n),
     .req_valid(rd0_req_valid),
     .req_ref(rd0_req_ref),
@@ -322,6 +324,7 @@ module rwp_top
 
   rwp_top_read u_read1 (
     .clk(core_gated_clk),
+    .free_clk(core_clk),
     .rst_n(core_rst_sync_n),
     .req_valid(rd1_req_valid),
     .req_ref(rd1_req_ref),
@@ -345,6 +348,7 @@ module rwp_top
 
   rwp_top_read u_read2 (
     .clk(core_gated_clk),
+    .free_clk(core_clk),
     .rst_n(core_rst_sync_n),
     .req_valid(rd2_req_valid),
     .req_ref(rd2_req_ref),
@@ -368,6 +372,7 @@ module rwp_top
 
   rwp_top_read u_read3 (
     .clk(core_gated_clk),
+    .free_clk(core_clk),
     .rst_n(core_rst_sync_n),
     .req_valid(rd3_req_valid),
     .req_ref(rd3_req_ref),
@@ -395,20 +400,20 @@ module rwp_top
   // lookups and rows between ports and slices
   assign slice0_lk_valid = {read3_lk_valid[0], read2_lk_valid[0], read1_lk_valid[0], read0_lk_valid[0]};
   assign slice0_lk_tag = {read3_lk_tag[0*TAG_W +: TAG_W], read2_lk_tag[0*TAG_W +: TAG_W], read1_lk_tag[0*TAG_W +: TAG_W], read0_lk_tag[0*TAG_W +: TAG_W]};
-  assign slice0_lk_row = {read3_lk_row, read2_lk_row, read1_lk_row, read0_lk_row};
-  assign slice0_lk_seq = {read3_lk_seq, read2_lk_seq, read1_lk_seq, read0_lk_seq};
+  assign slice0_lk_row = {read3_lk_row[0*4 +: 4], read2_lk_row[0*4 +: 4], read1_lk_row[0*4 +: 4], read0_lk_row[0*4 +: 4]};
+  assign slice0_lk_seq = {read3_lk_seq[0*SEQ_W +: SEQ_W], read2_lk_seq[0*SEQ_W +: SEQ_W], read1_lk_seq[0*SEQ_W +: SEQ_W], read0_lk_seq[0*SEQ_W +: SEQ_W]};
   assign slice1_lk_valid = {read3_lk_valid[1], read2_lk_valid[1], read1_lk_valid[1], read0_lk_valid[1]};
   assign slice1_lk_tag = {read3_lk_tag[1*TAG_W +: TAG_W], read2_lk_tag[1*TAG_W +: TAG_W], read1_lk_tag[1*TAG_W +: TAG_W], read0_lk_tag[1*TAG_W +: TAG_W]};
-  assign slice1_lk_row = {read3_lk_row, read2_lk_row, read1_lk_row, read0_lk_row};
-  assign slice1_lk_seq = {read3_lk_seq, read2_lk_seq, read1_lk_seq, read0_lk_seq};
+  assign slice1_lk_row = {read3_lk_row[1*4 +: 4], read2_lk_row[1*4 +: 4], read1_lk_row[1*4 +: 4], read0_lk_row[1*4 +: 4]};
+  assign slice1_lk_seq = {read3_lk_seq[1*SEQ_W +: SEQ_W], read2_lk_seq[1*SEQ_W +: SEQ_W], read1_lk_seq[1*SEQ_W +: SEQ_W], read0_lk_seq[1*SEQ_W +: SEQ_W]};
   assign slice2_lk_valid = {read3_lk_valid[2], read2_lk_valid[2], read1_lk_valid[2], read0_lk_valid[2]};
   assign slice2_lk_tag = {read3_lk_tag[2*TAG_W +: TAG_W], read2_lk_tag[2*TAG_W +: TAG_W], read1_lk_tag[2*TAG_W +: TAG_W], read0_lk_tag[2*TAG_W +: TAG_W]};
-  assign slice2_lk_row = {read3_lk_row, read2_lk_row, read1_lk_row, read0_lk_row};
-  assign slice2_lk_seq = {read3_lk_seq, read2_lk_seq, read1_lk_seq, read0_lk_seq};
+  assign slice2_lk_row = {read3_lk_row[2*4 +: 4], read2_lk_row[2*4 +: 4], read1_lk_row[2*4 +: 4], read0_lk_row[2*4 +: 4]};
+  assign slice2_lk_seq = {read3_lk_seq[2*SEQ_W +: SEQ_W], read2_lk_seq[2*SEQ_W +: SEQ_W], read1_lk_seq[2*SEQ_W +: SEQ_W], read0_lk_seq[2*SEQ_W +: SEQ_W]};
   assign slice3_lk_valid = {read3_lk_valid[3], read2_lk_valid[3], read1_lk_valid[3], read0_lk_valid[3]};
   assign slice3_lk_tag = {read3_lk_tag[3*TAG_W +: TAG_W], read2_lk_tag[3*TAG_W +: TAG_W], read1_lk_tag[3*TAG_W +: TAG_W], read0_lk_tag[3*TAG_W +: TAG_W]};
-  assign slice3_lk_row = {read3_lk_row, read2_lk_row, read1_lk_row, read0_lk_row};
-  assign slice3_lk_seq = {read3_lk_seq, read2_lk_seq, read1_lk_seq, read0_lk_seq};
+  assign slice3_lk_row = {read3_lk_row[3*4 +: 4], read2_lk_row[3*4 +: 4], read1_lk_row[3*4 +: 4], read0_lk_row[3*4 +: 4]};
+  assign slice3_lk_seq = {read3_lk_seq[3*SEQ_W +: SEQ_W], read2_lk_seq[3*SEQ_W +: SEQ_W], read1_lk_seq[3*SEQ_W +: SEQ_W], read0_lk_seq[3*SEQ_W +: SEQ_W]};
   assign read0_rs_valid = {slice3_rs_valid[0], slice2_rs_valid[0], slice1_rs_valid[0], slice0_rs_valid[0]};
   assign read0_rs_hit = {slice3_rs_hit[0], slice2_rs_hit[0], slice1_rs_hit[0], slice0_rs_hit[0]};
   assign read0_rs_seq = {slice3_rs_seq[0*SEQ_W +: SEQ_W], slice2_rs_seq[0*SEQ_W +: SEQ_W], slice1_rs_seq[0*SEQ_W +: SEQ_W], slice0_rs_seq[0*SEQ_W +: SEQ_W]};
@@ -475,12 +480,12 @@ module rwp_top
     .inv_valid(inv_valid),
     .inv_refs(inv_refs),
     .fw_valid(fw_valid[0*LANES +: LANES]),
-    .fw_entry(fw_entry),
-    .fw_row(fw_row),
-    .fw_data(fw_data),
+    .fw_entry(fw_entry[0*LANES*ENTRY_W +: LANES*ENTRY_W]),
+    .fw_row(fw_row[0*LANES*4 +: LANES*4]),
+    .fw_data(fw_data[0*LANES*ROW_W +: LANES*ROW_W]),
     .fw_credit(slice0_fw_credit),
     .fr_valid(fr_valid[0]),
-    .fr_entry(fr_entry),
+    .fr_entry(fr_entry[0*ENTRY_W +: ENTRY_W]),
     .fill_done_valid(slice0_fill_done_valid),
     .fill_done_entry(slice0_fill_done_entry)
   );
@@ -524,12 +529,12 @@ module rwp_top
     .inv_valid(inv_valid),
     .inv_refs(inv_refs),
     .fw_valid(fw_valid[1*LANES +: LANES]),
-    .fw_entry(fw_entry),
-    .fw_row(fw_row),
-    .fw_data(fw_data),
+    .fw_entry(fw_entry[1*LANES*ENTRY_W +: LANES*ENTRY_W]),
+    .fw_row(fw_row[1*LANES*4 +: LANES*4]),
+    .fw_data(fw_data[1*LANES*ROW_W +: LANES*ROW_W]),
     .fw_credit(slice1_fw_credit),
     .fr_valid(fr_valid[1]),
-    .fr_entry(fr_entry),
+    .fr_entry(fr_entry[1*ENTRY_W +: ENTRY_W]),
     .fill_done_valid(slice1_fill_done_valid),
     .fill_done_entry(slice1_fill_done_entry)
   );
@@ -573,12 +578,12 @@ module rwp_top
     .inv_valid(inv_valid),
     .inv_refs(inv_refs),
     .fw_valid(fw_valid[2*LANES +: LANES]),
-    .fw_entry(fw_entry),
-    .fw_row(fw_row),
-    .fw_data(fw_data),
+    .fw_entry(fw_entry[2*LANES*ENTRY_W +: LANES*ENTRY_W]),
+    .fw_row(fw_row[2*LANES*4 +: LANES*4]),
+    .fw_data(fw_data[2*LANES*ROW_W +: LANES*ROW_W]),
     .fw_credit(slice2_fw_credit),
     .fr_valid(fr_valid[2]),
-    .fr_entry(fr_entry),
+    .fr_entry(fr_entry[2*ENTRY_W +: ENTRY_W]),
     .fill_done_valid(slice2_fill_done_valid),
     .fill_done_entry(slice2_fill_done_entry)
   );
@@ -622,12 +627,12 @@ module rwp_top
     .inv_valid(inv_valid),
     .inv_refs(inv_refs),
     .fw_valid(fw_valid[3*LANES +: LANES]),
-    .fw_entry(fw_entry),
-    .fw_row(fw_row),
-    .fw_data(fw_data),
+    .fw_entry(fw_entry[3*LANES*ENTRY_W +: LANES*ENTRY_W]),
+    .fw_row(fw_row[3*LANES*4 +: LANES*4]),
+    .fw_data(fw_data[3*LANES*ROW_W +: LANES*ROW_W]),
     .fw_credit(slice3_fw_credit),
     .fr_valid(fr_valid[3]),
-    .fr_entry(fr_entry),
+    .fr_entry(fr_entry[3*ENTRY_W +: ENTRY_W]),
     .fill_done_valid(slice3_fill_done_valid),
     .fill_done_entry(slice3_fill_done_entry)
   );
@@ -707,6 +712,8 @@ module rwp_top
     .offer_entry(offer_entry),
     .offer_take(offer_take),
     .engine_release(engine_release),
+    .engine_abort(engine_abort),
+    .pool_empty(pool_empty),
     .fr_valid(fr_valid),
     .fr_entry(fr_entry),
     .queue_full(queue_full),
@@ -721,6 +728,7 @@ module rwp_top
   rwp_top_engine u_engine (
     .clk(core_gated_clk),
     .rst_n(core_rst_sync_n),
+    .abort(engine_abort),
     .offer_valid(offer_valid),
     .offer_slot(offer_slot),
     .offer_slice(offer_slice),
@@ -738,6 +746,7 @@ module rwp_top
     .fw_row(fw_row),
     .fw_data(fw_data),
     .fw_credit(fw_credit),
+    .pool_empty(pool_empty),
     .busy(engine_busy)
   );
 
@@ -823,6 +832,7 @@ module rwp_top
   // configuration and status
   rwp_top_config u_config (
     .clk(core_gated_clk),
+    .free_clk(core_clk),
     .rst_n(core_rst_sync_n),
     .cand_valid(cand_valid),
     .cand_data(cand_data),

@@ -2,6 +2,7 @@ module rwp_top_config
   import rwp_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        free_clk,
   input  logic                        rst_n,
 
   input  logic                        cand_valid,
@@ -100,12 +101,12 @@ module rwp_top_config
   logic [7:0]                 read_address;
   logic                       status_room;
 
-  // stream capture
-  always_ff @(posedge clk) begin
+  // stream capture on the free clock
+  always_ff @(posedge free_clk) begin
     in_data <= cand_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_ready <= 1'b0;
@@ -265,10 +266,18 @@ module rwp_top_config
     end
   end
 
+  // a slice can report a completion after the fill engine has gone idle
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      fill_done_in <= '0;
+    end else begin
+      fill_done_in <= fill_done;
+    end
+  end
+
   // counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_done_in <= '0;
       read_hit_in <= '0;
       read_miss_in <= '0;
       fills_issued <= '0;
@@ -277,7 +286,6 @@ module rwp_top_config
       read_hits <= '0;
       read_misses <= '0;
     end else begin
-      fill_done_in <= fill_done;
       read_hit_in <= read_hit;
       read_miss_in <= read_miss;
       fills_issued <= fills_issued + 32'(fill_issued);

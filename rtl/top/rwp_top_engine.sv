@@ -3,6 +3,7 @@ module rwp_top_engine
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        abort,
 
   input  logic                        offer_valid,
   input  logic [3:0]                  offer_slot,
@@ -18,11 +19,12 @@ module rwp_top_engine
   output logic [6:0]                  odd_address,
   input  logic [ROW_W-1:0]            odd_data,
 
-  output logic [SLICES*LANES-1:0]     fw_valid,
-  output logic [LANES*ENTRY_W-1:0]    fw_entry,
-  output logic [LANES*4-1:0]          fw_row,
-  output logic [LANES*ROW_W-1:0]      fw_data,
-  input  logic [SLICES*LANES-1:0]     fw_credit,
+  output logic [SLICES*LANES-1:0]          fw_valid,
+  output logic [SLICES*LANES*ENTRY_W-1:0]  fw_entry,
+  output logic [SLICES*LANES*4-1:0]        fw_row,
+  output logic [SLICES*LANES*ROW_W-1:0]    fw_data,
+  input  logic [SLICES*LANES-1:0]          fw_credit,
+  output logic [SLICES-1:0]                pool_empty,
 
   output logic                        busy
 );
@@ -39,6 +41,8 @@ module rwp_top_engine
   logic [3:0]             context_odd [CONTEXTS];
 
   logic [CREDIT_W-1:0]    credit [SLICES];
+  logic [CREDIT_W-1:0]    available [SLICES];
+  logic [SLICES*LANES-1:0] credit_spine;
   logic [SLICES*LANES-1:0] credit_return;
 
   logic                   even_found;
@@ -69,12 +73,27 @@ module rwp_top_engine
   logic [ENTRY_W-1:0]     odd_meta_entry;
   logic [3:0]             odd_meta_row;
 
+  logic [SLICES*LANES-1:0] east_valid;
+  logic [ENTRY_W-1:0]     east_entry [LANES];
+  logic [3:0]             east_row [LANES];
+  logic [ROW_W-1:0]       east_data [LANES];
+  logic [ENTRY_W-1:0]     spine_entry [SLICES*LANES];
+  logic [3:0]             spine_row [SLICES*LANES];
+  logic [ROW_W-1:0]       spine_data [SLICES*LANES];
+
+  // a returned credit can be spent in the cycle it arrives
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      available[s] = credit[s] + CREDIT_W'(credit_return[s*LANES]) + CREDIT_W'(credit_return[s*LANES+1]);
+    end
+  end
+
   // lane picks
   always_comb begin
     even_found = 1'b0;
     even_pick = '0;
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (context_valid[c] && (context_even[c] != 4'(BEATS)) && (credit[context_slice[c]] != '0)) begin
+      if (!abort && context_valid[c] && (context_even[c] != 4'(BEATS)) && (available[context_slice[c]] != '0)) begin
         even_found = 1'b1;
         even_pick = 2'(c);
       end
@@ -87,8 +106,8 @@ module rwp_top_engine
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       logic shared;
       shared = even_found && (context_slice[even_pick] == context_slice[c]);
-      if (context_valid[c] && (context_odd[c] != 4'(BEATS))
-          && (credit[context_slice[c]] > (shared ? CREDIT_W'(1) : CREDIT_W'(0)))) begin
+      if (!abort && context_valid[c] && (context_odd[c] != 4'(BEATS))
+          && (available[context_slice[c]] > (shared ? CREDIT_W'(1) : CREDIT_W'(0)))) begin
         odd_found = 1'b1;
         odd_pick = 2'(c);
       end
@@ -102,7 +121,7 @@ module rwp_top_engine
       logic [3:0] odd_next;
       even_next = context_even[c] + 4'((even_found && (even_pick == 2'(c))) ? 1 : 0);
       odd_next = context_odd[c] + 4'((odd_found && (odd_pick == 2'(c))) ? 1 : 0);
-      finishing[c] = context_valid[c] && (even_next == 4'(BEATS)) && (odd_next == 4'(BEATS));
+      finishing[c] = !abort && context_valid[c] && (even_next == 4'(BEATS)) && (odd_next == 4'(BEATS));
     end
     engine_release = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -123,7 +142,7 @@ module rwp_top_engine
     end
   end
 
-  assign offer_take = offer_valid && load_found;
+  assign offer_take = offer_valid && load_found && !abort;
 
   // contexts
   always_ff @(posedge clk) begin
@@ -149,6 +168,10 @@ module rwp_top_engine
           context_even[c] <= '0;
           context_odd[c] <= '0;
         end
+        // a noc reset abandons every tile being copied, and the slot table retires them
+        if (abort) begin
+          context_valid[c] <= 1'b0;
+        end
       end
     end
   end
@@ -163,22 +186,22 @@ module rwp_top_engine
     end
   end
 
-  // credits per slice pool
+  // credits per slice pool, taken at the pick
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_spine <= '0;
       credit_return <= '0;
       for (int s = 0; s < SLICES; s++) begin
         credit[s] <= CREDIT_W'(FILL_POOL);
       end
     end else begin
-      credit_return <= fw_credit;
+      credit_spine <= fw_credit;
+      credit_return <= credit_spine;
       for (int s = 0; s < SLICES; s++) begin
         logic [1:0] taken;
-        logic [1:0] returned;
         taken = 2'((even_found && (context_slice[even_pick] == 2'(s))) ? 1 : 0)
               + 2'((odd_found && (context_slice[odd_pick] == 2'(s))) ? 1 : 0);
-        returned = 2'(credit_return[s*LANES]) + 2'(credit_return[s*LANES+1]);
-        credit[s] <= credit[s] - CREDIT_W'(taken) + CREDIT_W'(returned);
+        credit[s] <= available[s] - CREDIT_W'(taken);
       end
     end
   end
@@ -224,33 +247,66 @@ module rwp_top_engine
   assign odd_read = odd_valid;
   assign odd_address = {odd_slot, odd_beat};
 
-  // rows to the slices
+  // rows leave the reorder buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fw_valid <= '0;
+      east_valid <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        fw_valid[s*LANES] <= even_meta_valid && (even_meta_slice == 2'(s));
-        fw_valid[s*LANES+1] <= odd_meta_valid && (odd_meta_slice == 2'(s));
+        east_valid[s*LANES] <= even_meta_valid && (even_meta_slice == 2'(s));
+        east_valid[s*LANES+1] <= odd_meta_valid && (odd_meta_slice == 2'(s));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (even_meta_valid) begin
-      fw_entry[0 +: ENTRY_W] <= even_meta_entry;
-      fw_row[0 +: 4] <= even_meta_row;
-      fw_data[0 +: ROW_W] <= even_data;
+      east_entry[0] <= even_meta_entry;
+      east_row[0] <= even_meta_row;
+      east_data[0] <= even_data;
     end
     if (odd_meta_valid) begin
-      fw_entry[ENTRY_W +: ENTRY_W] <= odd_meta_entry;
-      fw_row[4 +: 4] <= odd_meta_row;
-      fw_data[ROW_W +: ROW_W] <= odd_data;
+      east_entry[1] <= odd_meta_entry;
+      east_row[1] <= odd_meta_row;
+      east_data[1] <= odd_data;
+    end
+  end
+
+  // spine stage, one copy for each slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fw_valid <= '0;
+    end else begin
+      fw_valid <= east_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (east_valid[s*LANES + l]) begin
+          spine_entry[s*LANES + l] <= east_entry[l];
+          spine_row[s*LANES + l] <= east_row[l];
+          spine_data[s*LANES + l] <= east_data[l];
+        end
+      end
     end
   end
 
   always_comb begin
-    busy = even_valid | odd_valid | even_meta_valid | odd_meta_valid | (|fw_valid) | (|credit_return);
+    for (int i = 0; i < SLICES*LANES; i++) begin
+      fw_entry[i*ENTRY_W +: ENTRY_W] = spine_entry[i];
+      fw_row[i*4 +: 4] = spine_row[i];
+      fw_data[i*ROW_W +: ROW_W] = spine_data[i];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      pool_empty[s] = (credit[s] == CREDIT_W'(FILL_POOL));
+    end
+  end
+
+  always_comb begin
+    busy = even_valid | odd_valid | even_meta_valid | odd_meta_valid | (|east_valid) | (|fw_valid)
+         | (|credit_spine) | (|credit_return);
     for (int c = 0; c < CONTEXTS; c++) begin
       busy = busy | context_valid[c];
     end

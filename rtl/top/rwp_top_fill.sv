@@ -34,9 +34,11 @@ module rwp_top_fill
   output logic [ENTRY_W-1:0]                   offer_entry,
   input  logic                                 offer_take,
   input  logic [ROB_SLOTS-1:0]                 engine_release,
+  output logic                                 engine_abort,
+  input  logic [SLICES-1:0]                    pool_empty,
 
   output logic [SLICES-1:0]                    fr_valid,
-  output logic [ENTRY_W-1:0]                   fr_entry,
+  output logic [SLICES*ENTRY_W-1:0]            fr_entry,
 
   output logic                                 queue_full,
   output logic                                 fill_issued,
@@ -86,6 +88,9 @@ module rwp_top_fill
   logic [ROB_SLOTS-1:0]   slot_ready;
   logic [ROB_SLOTS-1:0]   slot_retire;
   logic [ROB_SLOTS-1:0]   slot_silent;
+  logic [ROB_SLOTS-1:0]   slot_abandon;
+  logic [ROB_SLOTS-1:0]   slot_copying;
+  logic [ROB_SLOTS-1:0]   retire_allowed;
   logic [ROB_SLOTS-1:0]   done_last;
   logic [1:0]             slot_slice [ROB_SLOTS];
   logic [ENTRY_W-1:0]     slot_entry [ROB_SLOTS];
@@ -95,6 +100,10 @@ module rwp_top_fill
   logic                   retire_found;
   logic [3:0]             retire_slot;
   logic                   take;
+
+  logic [SLICES-1:0]      retire_valid;
+  logic [ENTRY_W-1:0]     retire_entry;
+  logic [ENTRY_W-1:0]     fr_entry_spine [SLICES];
 
   logic                   a_valid;
   logic [3:0]             a_slot;
@@ -107,8 +116,8 @@ module rwp_top_fill
   logic [17:0]            b_tile;
   logic [31:0]            b_base;
 
-  // request capture
-  always_ff @(posedge clk) begin
+  // request capture on the free clock
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
@@ -116,7 +125,7 @@ module rwp_top_fill
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     in_data <= {fq_slice, fq_entry, fq_ref, fq_level, fq_tx, fq_ty};
   end
 
@@ -183,8 +192,10 @@ module rwp_top_fill
   );
 
   assign noc_lost = !noc_alive;
+  assign engine_abort = noc_lost;
 
-  // no new fill after either reset until the noc side has no read in flight
+  // no new fill after either reset until the noc side has no read in flight. after a noc reset
+  // new fills also wait until every slot held at the reset has retired
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b1;
@@ -195,7 +206,7 @@ module rwp_top_fill
       noc_reset_seen <= noc_alive_last && !noc_alive;
       if (noc_lost) begin
         hold <= 1'b1;
-      end else if (noc_idle_sync) begin
+      end else if (noc_idle_sync && !(|slot_silent)) begin
         hold <= 1'b0;
       end
     end
@@ -212,6 +223,15 @@ module rwp_top_fill
   assign used = write_bin - read_bin_sync;
   assign committed = {1'b0, used} + (PTR_W+2)'(a_valid) + (PTR_W+2)'(b_valid);
 
+  // an abandoned tile retires once its slice has emptied its pool, so no row of it follows the retire
+  assign slot_copying = slot_busy & ~slot_waiting & ~slot_checking & ~slot_ready & ~slot_retire;
+
+  always_comb begin
+    for (int s = 0; s < ROB_SLOTS; s++) begin
+      retire_allowed[s] = slot_retire[s] && (!slot_abandon[s] || pool_empty[slot_slice[s]]);
+    end
+  end
+
   // slot pick
   always_comb begin
     free_found = 1'b0;
@@ -225,7 +245,7 @@ module rwp_top_fill
         free_found = 1'b1;
         free_slot = 4'(s);
       end
-      if (slot_retire[s]) begin
+      if (retire_allowed[s]) begin
         retire_found = 1'b1;
         retire_slot = 4'(s);
       end
@@ -322,6 +342,7 @@ module rwp_top_fill
       slot_ready <= '0;
       slot_retire <= '0;
       slot_silent <= '0;
+      slot_abandon <= '0;
       done_last <= '0;
       release_toggle <= '0;
     end else begin
@@ -345,6 +366,7 @@ module rwp_top_fill
         if (release_now) begin
           slot_busy[s] <= 1'b0;
           slot_silent[s] <= 1'b0;
+          slot_abandon[s] <= 1'b0;
           if (!slot_silent[s]) begin
             release_toggle[s] <= !release_toggle[s];
           end
@@ -354,13 +376,16 @@ module rwp_top_fill
         if (noc_lost) begin
           done_last[s] <= 1'b0;
           release_toggle[s] <= 1'b0;
+          // every slot held at the reset retires without install, also one whose tile is being copied
           if (slot_busy[s] && !release_now) begin
             slot_silent[s] <= 1'b1;
-          end
-          if (slot_waiting[s] || slot_checking[s]) begin
             slot_waiting[s] <= 1'b0;
             slot_checking[s] <= 1'b0;
+            slot_ready[s] <= 1'b0;
             slot_retire[s] <= 1'b1;
+          end
+          if (slot_copying[s] && !release_now) begin
+            slot_abandon[s] <= 1'b1;
           end
         end else begin
           if (!slot_busy[s]) begin
@@ -388,13 +413,15 @@ module rwp_top_fill
   // retirement without install
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      retire_valid <= '0;
       fr_valid <= '0;
       fill_error <= 1'b0;
       axi_error <= 1'b0;
     end else begin
       for (int i = 0; i < SLICES; i++) begin
-        fr_valid[i] <= retire_found && (slot_slice[retire_slot] == 2'(i));
+        retire_valid[i] <= retire_found && (slot_slice[retire_slot] == 2'(i));
       end
+      fr_valid <= retire_valid;
       fill_error <= retire_found;
       axi_error <= !noc_lost && |(slot_checking & failed_sync);
     end
@@ -402,12 +429,27 @@ module rwp_top_fill
 
   always_ff @(posedge clk) begin
     if (retire_found) begin
-      fr_entry <= slot_entry[retire_slot];
+      retire_entry <= slot_entry[retire_slot];
+    end
+  end
+
+  // spine stage, one copy for each slice
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLICES; i++) begin
+      if (retire_valid[i]) begin
+        fr_entry_spine[i] <= retire_entry;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLICES; i++) begin
+      fr_entry[i*ENTRY_W +: ENTRY_W] = fr_entry_spine[i];
     end
   end
 
   assign busy = in_valid | !queue_empty | a_valid | b_valid | (used != '0) | (|slot_busy)
-              | fq_credit | (|fr_valid) | fill_issued | fill_error | axi_error | noc_reset_seen;
+              | fq_credit | (|retire_valid) | (|fr_valid) | fill_issued | fill_error | axi_error | noc_reset_seen;
   assign wake = (|(done_sync ^ done_last)) | (noc_alive ^ noc_alive_last);
 
 endmodule

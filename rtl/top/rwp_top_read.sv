@@ -2,6 +2,7 @@ module rwp_top_read
   import rwp_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      free_clk,
   input  logic                      rst_n,
 
   input  logic                      req_valid,
@@ -17,8 +18,8 @@ module rwp_top_read
 
   output logic [SLICES-1:0]         lk_valid,
   output logic [SLICES*TAG_W-1:0]   lk_tag,
-  output logic [3:0]                lk_row,
-  output logic [SEQ_W-1:0]          lk_seq,
+  output logic [SLICES*4-1:0]       lk_row,
+  output logic [SLICES*SEQ_W-1:0]   lk_seq,
 
   input  logic [SLICES-1:0]         rs_valid,
   input  logic [SLICES-1:0]         rs_hit,
@@ -53,13 +54,9 @@ module rwp_top_read
 
   logic [SEQ_W-1:0]   issue_seq;
   logic [SLICES-1:0]  lk_valid_reg;
-  logic [2:0]         lk_ref;
-  logic               lk_level;
-  logic [6:0]         lk_group;
-  logic [6:0]         lk_group_slice0;
-  logic [8:0]         lk_ty;
-  logic [3:0]         lk_row_reg;
-  logic [SEQ_W-1:0]   lk_seq_reg;
+  logic [TAG_W-1:0]   lk_tag_reg [SLICES];
+  logic [3:0]         lk_row_reg [SLICES];
+  logic [SEQ_W-1:0]   lk_seq_reg [SLICES];
 
   logic [3:0]         entry_offset [DEPTH];
   logic [1:0]         entry_slice [DEPTH];
@@ -87,14 +84,15 @@ module rwp_top_read
   assign req_ready = ready_reg & rst_n;
   assign accept = in_valid & in_ready;
 
-  always_ff @(posedge clk) begin
+  // pin registers on the free clock
+  always_ff @(posedge free_clk) begin
     in_ref <= req_ref;
     in_level <= req_level;
     in_x <= req_x;
     in_y <= req_y;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_ready <= 1'b0;
@@ -133,27 +131,26 @@ module rwp_top_read
     end
   end
 
-  // the second tile of a row that starts in slice 3 lies in the next column group
+  // every slice gets its own copy, placed beside it, so that the wire across the die
+  // lies between two top registers. the second tile of a row that starts in slice 3
+  // lies in the next column group
   always_ff @(posedge clk) begin
-    if (accept) begin
-      lk_ref <= in_ref;
-      lk_level <= in_level;
-      lk_group <= in_x[12:6];
-      lk_group_slice0 <= in_x[12:6] + {6'd0, (first_slice == 2'd3)};
-      lk_ty <= in_y[12:4];
-      lk_row_reg <= in_y[3:0];
-      lk_seq_reg <= issue_seq;
+    for (int s = 0; s < SLICES; s++) begin
+      if (accept) begin
+        lk_tag_reg[s] <= {in_ref, in_level, in_x[12:6] + 7'((s == 0) && (first_slice == 2'd3)), in_y[12:4]};
+        lk_row_reg[s] <= in_y[3:0];
+        lk_seq_reg[s] <= issue_seq;
+      end
     end
   end
 
   assign lk_valid = lk_valid_reg;
-  assign lk_row = lk_row_reg;
-  assign lk_seq = lk_seq_reg;
 
   always_comb begin
-    lk_tag[0 +: TAG_W] = {lk_ref, lk_level, lk_group_slice0, lk_ty};
-    for (int s = 1; s < SLICES; s++) begin
-      lk_tag[s*TAG_W +: TAG_W] = {lk_ref, lk_level, lk_group, lk_ty};
+    for (int s = 0; s < SLICES; s++) begin
+      lk_tag[s*TAG_W +: TAG_W] = lk_tag_reg[s];
+      lk_row[s*4 +: 4] = lk_row_reg[s];
+      lk_seq[s*SEQ_W +: SEQ_W] = lk_seq_reg[s];
     end
   end
 
