@@ -54,7 +54,9 @@ module rwp_slice
   logic                       reset_n;
   logic                       clock_enable;
   logic                       clk;
+  logic                       pin_valid;
   logic                       busy;
+  logic                       busy_hold;
 
   logic [1:0]                 slice_id_q;
   logic [PORTS-1:0]           lk_valid_q;
@@ -137,7 +139,8 @@ module rwp_slice
   end
 
   // root clock gate
-  assign clock_enable = (|lk_valid) || fp_valid || sb_halve || al_valid || inv_valid || (|fw_valid) || fr_valid || !reset_n || busy;
+  // the enable comes from few registers only, because the gate's clock leads the registers' by the whole tree below it
+  assign clock_enable = !reset_n || pin_valid || busy_hold;
 
   rwp_clock_gate u_root_gate (
     .clk(core_clk),
@@ -148,8 +151,8 @@ module rwp_slice
 
   assign scan_out = '0;
 
-  // pin registers
-  always_ff @(posedge clk) begin
+  // pin registers on the free clock
+  always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       lk_valid_q <= '0;
       fp_valid_q <= 1'b0;
@@ -169,28 +172,53 @@ module rwp_slice
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (lk_valid[p]) begin
+        lk_tag_q[p*TAG_W +: TAG_W] <= lk_tag[p*TAG_W +: TAG_W];
+        lk_row_q[p*4 +: 4] <= lk_row[p*4 +: 4];
+        lk_seq_q[p*SEQ_W +: SEQ_W] <= lk_seq[p*SEQ_W +: SEQ_W];
+      end
+    end
+    if (fp_valid) begin
+      fp_ref_q <= fp_ref;
+      fp_level_q <= fp_level;
+      fp_ty_q <= fp_ty;
+      fp_tx_q <= fp_tx;
+      fp_span_q <= fp_span;
+      fp_weight_q <= fp_weight;
+      fp_quota_q <= fp_quota;
+      fp_prot_valid_q <= fp_prot_valid;
+      fp_prot_ref_q <= fp_prot_ref;
+    end
+    if (al_valid) begin
+      al_entry_q <= al_entry;
+      al_tag_q <= al_tag;
+      al_score_q <= al_score;
+    end
+    if (inv_valid) begin
+      inv_refs_q <= inv_refs;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (fw_valid[l]) begin
+        fw_entry_q[l*ENTRY_W +: ENTRY_W] <= fw_entry[l*ENTRY_W +: ENTRY_W];
+        fw_row_q[l*4 +: 4] <= fw_row[l*4 +: 4];
+      end
+    end
+    if (fr_valid) begin
+      fr_entry_q <= fr_entry;
+    end
+  end
+
+  // fill data loads every cycle to keep fw_valid off 256 load enables
+  // the pool copies a row only on fw_valid_q
+  always_ff @(posedge core_clk) begin
+    fw_data_q <= fw_data;
+  end
+
+  // tied slice index
   always_ff @(posedge clk) begin
     slice_id_q <= slice_id;
-    lk_tag_q <= lk_tag;
-    lk_row_q <= lk_row;
-    lk_seq_q <= lk_seq;
-    fp_ref_q <= fp_ref;
-    fp_level_q <= fp_level;
-    fp_ty_q <= fp_ty;
-    fp_tx_q <= fp_tx;
-    fp_span_q <= fp_span;
-    fp_weight_q <= fp_weight;
-    fp_quota_q <= fp_quota;
-    fp_prot_valid_q <= fp_prot_valid;
-    fp_prot_ref_q <= fp_prot_ref;
-    al_entry_q <= al_entry;
-    al_tag_q <= al_tag;
-    al_score_q <= al_score;
-    inv_refs_q <= inv_refs;
-    fw_entry_q <= fw_entry;
-    fw_row_q <= fw_row;
-    fw_data_q <= fw_data;
-    fr_entry_q <= fr_entry;
   end
 
   // directory, scores and footprints
@@ -407,8 +435,17 @@ module rwp_slice
     end
   end
 
-  // anything in flight keeps the clock running
-  assign busy = (|lk_valid_q) || fp_valid_q || sb_halve_q || al_valid_q || inv_valid_q || (|fw_valid_q) || fr_valid_q
-              || (|stage_valid) || (|queue_busy) || (|rs_valid) || footprint_busy || pool_busy || done_busy;
+  // captured inputs and anything in flight keep the clock running
+  assign pin_valid = (|lk_valid_q) || fp_valid_q || sb_halve_q || al_valid_q || inv_valid_q || (|fw_valid_q) || fr_valid_q;
+  assign busy = (|stage_valid) || (|queue_busy) || (|rs_valid) || footprint_busy || pool_busy || done_busy;
+
+  // busy a cycle late is enough, because new work starts only from a pin register, which enables the gate itself
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy_hold <= 1'b0;
+    end else begin
+      busy_hold <= pin_valid || busy;
+    end
+  end
 
 endmodule
