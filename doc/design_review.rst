@@ -5,10 +5,14 @@ Gumala-RWP design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets.
 R1 to R11 came from the first review and R12 to R14 from a second review of
-the revised plan. Each fault below was fixed in the plan, and
+the revised plan. R15 to R19 are faults that the message and pipeline models
+found in the protocol, and R20 to R22 faults that the first layout passes
+found in the floorplan and the timing plan. Each fault below was fixed, and
 *Gumala-RWP specification* states the result. Bench runs are named as in its
 Verification section, ``make model`` runs the message and pipeline models,
-and physical items are covered by the flow's runs.
+and physical items are covered by the flow's runs. The counterexamples of the
+models are kept as test cases under the names given, and the bench does not
+yet run them as directed tests.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +88,9 @@ and physical items are covered by the flow's runs.
      - The fill engine keeps three tiles in flight and sends two rows a cycle
        to whichever banks are free. A fill row that has waited FILL_WAIT = 8
        cycles takes its bank.
-     - independent run and its figures, workload run
+     - independent run and its figures, workload run. The workload's fill
+       goal is missed as measured (12.1 cycles a tile), see the
+       specification's Throughput section.
    * - R7
      - The predictor counted a reference's entries in each bank itself. Four
        failed fills into one bank left the count at the quota with no tile
@@ -110,7 +116,7 @@ and physical items are covered by the flow's runs.
        spine.
      - medium
      - The reorder buffer, fill engine and all noc_clk logic sit at the east
-       end. The spine height is derived from its busiest cut and is 50 um.
+       end. The spine height is derived from its busiest cut (see R20).
      - the top's first global route, with its overflow and congestion map in
        the run record
    * - R10
@@ -118,9 +124,10 @@ and physical items are covered by the flow's runs.
        banks. With 2 um halos its utilization is 71.8% against 62%, and the
        predictor's 67.8% against 65%.
      - medium
-     - Halos are 2 um and the outlines are derived with them, about
-       28,900 um2 for a slice and 11,400 um2 for the predictor.
-     - utilization check on each placed level in CI
+     - Halos are 2 um and the outlines are derived with them from the
+       synthesized cell area.
+     - utilization check on each placed level in CI, first routes (59.0% in
+       the slice and 62.9% in the predictor after routing)
    * - R11
      - The free A0 status bit is driven by a tie cell. If the router joins the
        tie to its load on M1 alone, B0 must cut M1 to drive the bit from a
@@ -154,7 +161,92 @@ and physical items are covered by the flow's runs.
        reference are still in the loop, so a tile of the new fine-pass
        reference can be evicted just after its pass starts.
      - medium
-     - Fixed in A0. The predictor accepts no victim for 8 cycles, the loop
-       time, after any change of the protected reference sent to the slices,
-       detected after the A0/B0 source mux.
+     - Fixed in A0. The predictor accepts no victim for 9 cycles, one more
+       than the 8 cycles from a row to its allocation, after any change of
+       the protected reference sent to the slices, detected after the A0/B0
+       source mux.
      - protect run, B0 ECO equivalence and bench
+   * - R15
+     - Message model. A fill fails with an error response, the core side
+       retires it and frees its reorder slot, and the next fill takes the
+       same slot at once. The new request crosses to noc_clk before the
+       slot's release, because the two use separate synchronizers. The noc
+       side issues the new AR before it has seen the old read's release, and
+       the slot's completions and releases no longer pair.
+     - high
+     - The noc side takes a request from the FIFO only when the slot at its
+       head is free on the noc side (last read ended and release seen).
+     - message model, case model_slot_reuse_before_release, axi_order run
+   * - R16
+     - Message model. A noc reset arrives while a completed tile is being
+       copied into its bank. The copy goes on and its release reaches a noc
+       side that no longer holds the slot.
+     - high
+     - The noc reset retires that tile too. Its remaining rows are not sent,
+       the retire follows the rows already sent, the entry becomes INVALID,
+       the fill counts as an error and no release is sent.
+     - message model, case model_noc_reset_during_copy, noc_reset run
+   * - R17
+     - Message model. After a noc reset the synchronized no-read-in-flight
+       flag is seen before the slots held at the reset have retired. A new
+       fill issued then takes a slot and is retired with the old ones.
+     - high
+     - New fills wait until every slot held at the reset has retired and the
+       flag has been seen.
+     - message model, case model_noc_reset_then_new_fill, noc_reset run
+   * - R18
+     - Pipeline model. Two rows of one tile reach a slice in one cycle on
+       both lanes. They go to one bank, where only one row can be forced a
+       cycle, so the second waits longer than FILL_WAIT.
+     - medium
+     - FILL_WAIT applies to the oldest row of a bank. The bound stated for
+       every row is FILL_WAIT + FILL_POOL - 1 = 15 cycles.
+     - pipeline model (15-cycle bound), case model_fill_rows_same_bank,
+       independent run
+   * - R19
+     - Pipeline model. A lookup's compare result is registered on the edge
+       at which its entry is allocated to another tile. A check of the retry
+       queue alone misses it, and once the lookup has lost arbitration long
+       enough it can read a row of the new tile with hit set.
+     - high
+     - The check is applied to the compare register as it is loaded, as well
+       as to the queue, so such a lookup misses.
+     - pipeline model, which found the case but at its size cannot reach the
+       wrong row, case model_lookup_at_allocation_edge. Not yet checked at
+       full size.
+   * - R20
+     - First global route of the top. The spine was sized for about 1,400
+       wires at 47.52 um, but 5,002 nets cross the predictor's column
+       against 3,818 tracks, and the route stopped with an overflow of
+       323,075 tracks on M2, M4 and M6. The count had left out the read
+       responses of the east slices, which travel to the west read ports,
+       and the per-slice copies of the lookup registers.
+     - high
+     - The spine is sized for 5,000 wires at about 60 usable tracks per um
+       and is 84.24 um high.
+     - run record *Top global route and the height of the spine* (2,343
+       tracks over the adjusted capacity, all within the real capacity, and
+       no detailed-route violation)
+   * - R21
+     - First clock trees of every level. The root clock gate's enable was
+       formed from raw valid inputs. The gate's clock leads the registers by
+       the tree below it (174 to 369 ps), so an input that arrives at its
+       port budget misses the gate's setup (-123.1 ps in the predictor,
+       -222.3 ps in the slice and -402.7 ps in the top, routed).
+     - high
+     - Inputs that can arrive while a level is idle are captured in pin
+       registers on the free clock, and the enable is the OR of those
+       registered valid bits and the level's busy registers.
+     - run record *Enable of the root clock gate against the port budgets*.
+       A route of every level after the change has not been run yet.
+   * - R22
+     - First routes of the top. Fill rows ran from the fill engine at the
+       east end to u_slice0 at the west end with no register between
+       (-167 ps).
+     - medium
+     - Fill rows, retires and fill credits pass one top register stage with
+       a copy for each slice, and each slice has its own copy of the lookup registers. The
+       credit loop becomes 9 cycles, with FILL_POOL = 8 credits a slice.
+     - run record *First clock trees and routes of the three levels*,
+       workload run. A route of the top after the change has not been run
+       yet.

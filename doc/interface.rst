@@ -209,11 +209,11 @@ Clocks, resets and test
      - 1 in test, takes the resets straight from their pins
    * - scan_in
      - in
-     - 44
-     - chain inputs
+     - 70
+     - chain inputs (SCAN_CHAINS)
    * - scan_out
      - out
-     - 44
+     - 70
      - chain outputs
 
 Edges and timing budgets
@@ -360,9 +360,9 @@ allocation.
 
 An INVALIDATE packet is sent once the memory holds the new frames and their
 BASE registers point to them, because fills that leave after it fetch from
-those addresses. cand_ready falls when the status queue or the predictor's
-input could overflow, and a word that is not accepted may be changed or
-withdrawn.
+those addresses. cand_ready falls when the top's four-word input queue could
+overflow, which happens while the predictor or the status stream holds words
+back, and a word that is not accepted may be changed or withdrawn.
 
 
 Status stream
@@ -443,12 +443,13 @@ unused address returns 0. Bits above a register's field read as 0.
      - FILLS_ISSUED
      - ro
      - 0
-     - fills sent on AR
+     - fills passed to the noc side for an AR, counted as they enter the
+       clock crossing
    * - 0x22
      - FILLS_DONE
      - ro
      - 0
-     - tiles installed
+     - tiles installed, as reported by the slices
    * - 0x23
      - FILL_ERRORS
      - ro
@@ -475,7 +476,7 @@ unused address returns 0. Bits above a register's field read as 0.
      - Set when
    * - 0
      - AXI_ERROR
-     - an R beat of a live read has an error response
+     - a live read completes with an error response on any of its beats
    * - 1
      - BAD_PACKET
      - a candidate-stream word has an undefined type
@@ -492,17 +493,17 @@ unused address returns 0. Bits above a register's field read as 0.
 
 Writing 1 to a STATUS bit clears it, and writing 0 leaves it. A bit whose
 condition is present in the cycle of the write stays set. The counters are
-32 bits and wrap. Counters are read from core_clk, and the events counted on
-the noc side reach them through the clock crossing. A counter is exact once
-16 core cycles have passed without an event that it counts.
+32 bits and wrap, and all of them count events on core_clk. A counter is
+exact once 16 core cycles have passed without an event that it counts.
 
 A tile address is {BASE, 8'h00} + (ty x tiles_x + tx) x 256, modulo 2^40,
-where tiles_x is 480 at level 0 and 240 at level 1. Each AR ends in one of
-three ways: the tile is installed (FILLS_DONE), the fill is retired
-after an error response or a noc reset (FILL_ERRORS), or the rows are dropped
-because an invalidation cancelled the entry, which neither counter counts. A
-noc reset also retires requests that were still waiting in the crossing and
-had not reached AR, and counts them in FILL_ERRORS.
+where tiles_x is 480 at level 0 and 240 at level 1. Each fill that takes a
+reorder slot ends in one of three ways: the tile is installed (FILLS_DONE),
+the fill is retired after an error response or a noc reset (FILL_ERRORS), or
+the rows are dropped because an invalidation cancelled the entry, which
+neither counter counts. A noc reset retires every fill that holds a slot,
+also one still waiting in the crossing that has not reached AR and one whose
+tile is being copied into its bank, and counts each in FILL_ERRORS.
 
 
 AXI4 reads
@@ -510,7 +511,8 @@ AXI4 reads
 
 Each fill is one AR of eight beats of 32 bytes for one tile, with the reorder
 slot as its ID. At most 16 reads are outstanding, one for each ID, and an ID
-is used again only after all beats of its last read have arrived. Beats of
+is used again only after all beats of its last read have arrived and the
+core side has released the slot. Beats of
 different IDs may arrive in any order and interleave. axi_rready is high
 whenever noc_clk is out of reset, because each outstanding read has room
 reserved in the reorder buffer. A burst with an error response on any beat is
@@ -549,11 +551,14 @@ No port accepts a transfer while the logic behind it is in reset.
        low. noc_rst_n must be asserted only together with a reset of the
        attached interconnect port, which discards all outstanding reads, so
        no beat arrives afterwards for a read issued before it. All fills in
-       flight are retired without an install and counted in FILL_ERRORS, and
-       NOC_RESET is set. The read ports and streams are not affected.
+       flight are retired without an install and counted in FILL_ERRORS,
+       also a tile that is being copied into its bank, whose remaining rows
+       are not written. NOC_RESET is set. The read ports and streams are not
+       affected.
    * - noc_rst_n rises
      - axi_rready is high by the sixth noc_clk edge. Queued fill requests are
-       issued once the core side has seen the noc side idle.
+       issued once every fill held at the reset has been retired and the
+       core side has seen the noc side idle.
 
 
 Where requests meet
@@ -578,9 +583,12 @@ Where requests meet
    * - Read of a tile whose fill completes in the cycle of its compare
      - The row misses. A later compare hits and reads the new rows.
    * - Read waiting in a slice while its entry is allocated to another tile
-       or invalidated
+       or its reference is invalidated
      - The row misses. A read that has already passed arbitration returns
        the row that it found, with hit = 1.
+   * - Read whose compare falls on the edge at which its entry is allocated
+       or invalidated
+     - The row misses.
    * - Read accepted between an INVALIDATE word and its INV_DONE packet
      - The row may hit the old frame, hit the new frame or miss.
    * - Read accepted at or after the edge at which INV_DONE is first
@@ -602,9 +610,10 @@ Where requests meet
    * - Invalidation in the cycle in which the last row of a fill is counted
      - The entry becomes INVALID and FILLS_DONE does not count it.
    * - Fill row and reads of its bank
-     - Reads go first. A row that has waited 8 cycles takes the bank, and the
-       read it displaces waits one cycle, so that port's response and later
-       ones are late by one cycle.
+     - Reads go first. The oldest row of a bank that has waited 8 cycles
+       (FILL_WAIT) takes the bank, and the read it displaces waits one cycle,
+       so that port's response and later ones are late by one cycle. Every
+       row is written within 15 cycles of reaching the slice.
    * - Two fill rows for one bank in one cycle
      - One is written and the other waits.
    * - CFG_WRITE followed by CFG_READ of the same register
@@ -620,7 +629,7 @@ Where requests meet
    * - CFG_WRITE of QUOTA or PROTECT while footprint rows are in flight
      - Rows sent after the predictor sees the value use it. After any change
        of the protected reference the predictor accepts no victim for
-       8 cycles.
+       9 cycles.
    * - CFG_WRITE of BASE while fills of that reference are queued
      - A fill uses the BASE value at the time its request leaves the
        fill-request queue. Which fills see the new value is free, so BASE is

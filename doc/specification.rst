@@ -15,7 +15,8 @@ about 2,450 cycles each.
 
 The ports, packet formats and registers are specified in *Gumala-RWP
 interface*. This document describes how the design meets them, and derives
-its sizes, margins and floorplan.
+its sizes, margins and floorplan. How the block is joined to the chip is
+described in *Gumala-RWP integration notes*.
 
 
 Levels
@@ -26,36 +27,43 @@ are partitions placed inside the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 12 14 32
+   :widths: 12 30 12 12 12 22
 
    * - Level
      - Function
      - Placed
      - Cell estimate
+     - Synthesized cells
      - Macros
    * - rwp_slice
      - Tile columns with tx mod 4 = slice index, directory, scores, banks
      - 4 (u_slice0 to u_slice3)
      - 65,000
-     - BANKS x fakeram_256x128
+     - 68,220
+     - 7 x fakeram_256x128
    * - rwp_pred
      - Candidates, footprints, victim choice, quotas
      - 1 (u_pred)
      - 45,000
+     - 15,903
      - 2 x fakeram_256x64
    * - rwp_top
      - Read ports, row aligners, fill path, AXI master, configuration, status
      - 1
      - 30,000 of its own
+     - 63,777 of its own
      - 4 x fakeregfile_128x64
 
 The sizing parameter is BANKS, the number of banks in each slice, with 16
-directory entries per bank. It is planned as 8 and accepted from 4 to 9. Its
-value is set after the first synthesis of the slice to the one that comes
-nearest 65,000 cells. At 8 the block holds 38 macros and 512 tiles.
+directory entries per bank. It is accepted from 4 to 9 and was set to the
+value whose slice synthesis came nearest 65,000 cells. Trial syntheses gave
+60,392, 68,220 and 77,017 cells at 6, 7 and 8 banks, so BANKS = 7. A slice
+therefore holds 112 entries, and the block holds 448 tiles in 28 banks and
+34 macros in all. The predictor and the top have no sizing parameter. Most of
+the top's own cells are the assembly buffers of the four read ports.
 
 Constants named in capitals (BANKS, ENTRY_W, FILL_WAIT and so on) are those of
-the package rwp_pkg and are quoted here with their planned values.
+the package rwp_pkg.
 
 
 Tiles and entries
@@ -64,10 +72,10 @@ Tiles and entries
 A tile is named by the key {ref[2:0], level, tx[8:0], ty[8:0]}. Level 0 is the
 full resolution (480 x 270 tiles) and level 1 the quarter resolution
 (240 x 135 tiles). Slice s holds the tiles whose column has tx[1:0] = s, so its
-20-bit tag is {ref, level, tx[8:2], ty}. Entry e of a slice lives in bank
-e / 16 at slot e mod 16, and row r of its tile is word {slot, r} of that bank.
-In memory each tile is 256 contiguous bytes, so one tile is one INCR burst of
-eight 32-byte beats.
+20-bit tag is {ref, level, tx[8:2], ty}. Entry e of a slice (ENTRY_W = 7 bits)
+lives in bank e / 16 at slot e mod 16, and row r of its tile is word
+{slot, r} of that bank. In memory each tile is 256 contiguous bytes, so one
+tile is one INCR burst of eight 32-byte beats.
 
 Each entry holds a state, a cancel bit that has a meaning only while the entry
 is PENDING, the tag, an 8-bit saturating score and a count of the fill rows
@@ -151,7 +159,9 @@ tx0 + 1, both in tile row ty = y >> 4, and uses row r = y[3:0] of each tile.
 A row that spans two tiles therefore has one half in an even slice and
 one in an odd slice. The top sends one lookup to each slice that holds a
 half, with the slice tag, the tile row and the port's sequence number
-(mod 16). Lookup port p of each slice serves search port p.
+(mod 16). Each slice has its own copy of the lookup registers, so that the
+wire across the die lies between two top registers. Lookup
+port p of each slice serves search port p.
 
 Without a bank conflict the pipeline is as follows. Edge n is the n-th rising
 edge of core_clk after the edge that accepts the request.
@@ -165,16 +175,17 @@ edge of core_clk after the edge that accepts the request.
      - Registered at this edge
    * - 0
      - top, west end
-     - the request, at the port's input registers
+     - the request, at the port's pin registers
    * - 1
-     - spine
-     - slice pair, tags, tile row, byte offset and sequence number, per slice
+     - top, one copy per slice
+     - the lookup (valid, tag, tile row and sequence number) in that slice's
+       copy
    * - 2
      - slice pins
      - the lookups (edge E of the slice)
    * - 3
      - slice
-     - compare against all entries, hit vector and entry (E + 1)
+     - compare against all entries, hit vector (E + 1)
    * - 4
      - slice
      - bank arbitration done, word address in the SRAM (E + 2)
@@ -182,31 +193,37 @@ edge of core_clk after the edge that accepts the request.
      - slice pins
      - SRAM row through the crossbar, rs_data, rs_hit and rs_seq (E + 3)
    * - 6
-     - spine, beside each slice
-     - row rotated by the byte offset and masked (row aligner)
+     - top
+     - each half masked to its bytes by the byte offset
    * - 7
-     - spine
-     - halves joined and carried west
+     - top
+     - halves joined in the port's assembly buffer, indexed by sequence number
    * - 8
      - top, west end
-     - rd<p>_rsp_valid, rd<p>_rsp_hit and rd<p>_rsp_data
+     - row rotated by the byte offset, rd<p>_rsp_valid, rd<p>_rsp_hit and
+       rd<p>_rsp_data
 
 The SRAM read takes 218 ps at the typical corner and 240 ps with the 10%
 derate. Both figures rest on typical-only SRAM views and are estimates.
 
 Each port holds READ_CREDITS = 12 credits, and rd<p>_req_ready is high while
 fewer than 12 of its requests are in flight. A request is accepted only
-when there is room behind it, so no queue in the path can overflow. The two halves
-of a row are not stalled together, because the slices that hold them can
-lie at opposite corners of the die. Each slice keeps a queue for each lookup
-port (depth READ_CREDITS), and a half that loses arbitration retries from it
-on its own, in the port's order. The top writes each aligned half into a
-buffer for the port indexed by the sequence number, and releases the rows in
-request order. A conflict delays that port's response and all later ones.
+when there is room behind it, so no queue in the path can overflow. The two
+halves of a row are not stalled together, because the slices that hold them
+can lie at opposite corners of the die. Each slice keeps a queue for each
+lookup port, with room for READ_CREDITS lookups, and a half that loses
+arbitration retries from it on its own, in the port's order. The top joins
+the halves in an assembly buffer of 16 rows for each port and releases the
+rows in request order. A conflict delays that port's response and all later
+ones.
 
-A lookup that waits in a slice queue while its entry is allocated or
-invalidated becomes a miss, so it cannot return another tile's row. A lookup
-that has passed arbitration completes with the row it found.
+A lookup becomes a miss when its entry is allocated or invalidated while it
+waits in a slice queue, so that it cannot return another tile's row. The same
+check is applied to the compare result as it is registered, so a lookup whose
+compare falls on the edge at which its entry is allocated or invalidated is a
+miss too. A waiting lookup of a reference that is invalidated becomes a miss
+as well. A lookup that has passed arbitration completes with the row it
+found.
 
 
 Prediction and allocation
@@ -248,19 +265,25 @@ superblock (sb_x, sb_y) of the 120 x 68 grid.
      - sb_y = 0 or sb_x = 119
      - 4
 
-A spatial candidate is also skipped when its vector was not written in the
-current frame. FINAL_MV packets give the final vectors of the current
-superblock. They update the left register of their reference and the
-above-row store at column sb_x. Because the store is written for row sb_y
-while the next superblock reads it as row sb_y - 1, the predictor reads the
-three above candidates before it writes the store. The store is two
-rwp_vec_ram (256 x 64). The vector of column c and reference r (mv_x in bits
-[15:0] and mv_y in bits [31:16]) is held in RAM r[2] at address {c[6:0], r[1]},
-in the low half when r[0] is 0.
+FINAL_MV packets give the final vectors of the current superblock. They
+update the left register of their reference and the above-row store at column
+sb_x. The store is two rwp_vec_ram (256 x 64). The vector of column c and
+reference r (mv_x in bits [15:0] and mv_y in bits [31:16]) is held in RAM r[2]
+at address {c[6:0], r[1]}, in the low half when r[0] is 0. Because the store
+is written for row sb_y while the next superblock reads it as row sb_y - 1,
+the predictor reads the three above candidates before it writes the store.
+
+A written flag for each column and reference records whether the store holds
+a vector of that column written for row sb_y - 1 of the current frame. The
+above, above-left and above-right candidates are used only when their flag is
+set, so a vector left by an older row or an earlier frame is never used. The
+left candidate is used only when the superblock before was (sb_x - 1, sb_y)
+and sent a FINAL_MV packet for r. A FRAME packet clears all flags.
 
 The collocated vector is projected by the ratio of temporal distances, for x
-and y separately, with an arithmetic shift (>>>) that rounds toward minus
-infinity:
+and y separately, in seven pipeline stages. The shift is arithmetic (>>>) and
+rounds toward minus infinity, and the negation for a negative d_col is applied
+after it:
 
 .. code-block:: text
 
@@ -270,8 +293,8 @@ infinity:
    RECIP[d] = round(16384 / d)          for d = 1 to 32
 
 dist_r is the temporal distance of r from the FRAME packet and d_col the
-distance in the COLOC_MV packet, both signed 6-bit values. The result is
-clamped to a signed 16-bit value.
+distance in the COLOC_MV packet, both signed 6-bit values. RECIP[32] = 512
+serves d_col = -32. The result is clamped to a signed 16-bit value.
 
 Footprints
 ----------
@@ -297,9 +320,10 @@ The footprint covers tile columns max(x0 >>> 4, 0) to min(x1 >>> 4,
 tiles_x - 1), and tile rows likewise. A window that lies entirely outside the
 frame gives no rows. The predictor broadcasts one tile row per cycle on
 fp_* with the first column, the span (columns - 1), the weight, the quota of
-the row's reference and the protected reference. Rows are sent for each
-reference in increasing order, for each candidate in the order of the table
-above, level 0 before level 1, and tile rows in increasing order.
+the row's reference and the protected reference. All rows of level 0 are sent
+before those of level 1. Within a level the order is by reference, then by
+candidate in the order of the table above (collocated, above, left,
+above-left, above-right), then by tile row, each in increasing order.
 
 The loop
 --------
@@ -320,34 +344,43 @@ P is the edge that registers the row in the predictor.
      - Registered at this edge
    * - P
      - predictor
-     - fp_* at the predictor pins
+     - the row on fp_*, and its copy in the allocator
    * - P + 1
      - slice pins
      - the row
    * - P + 2
      - slice
-     - range match and saturating add, presence bits
+     - range match and saturating add, presence in each bank, victim flags
+       of every entry
    * - P + 3
      - slice
-     - minimum over the 16 entries of each bank
+     - minima of four groups of four entries in each bank, count of the
+       row's reference in each bank, presence across the banks
    * - P + 4
      - slice pins
      - pr_valid, pr_present and one candidate per bank on vc_*
    * - P + 5
-     - predictor
-     - the candidates of the four slices
+     - predictor pins
+     - the presence bits and candidates of the four slices
    * - P + 6
      - predictor
-     - victim chosen, al_* and fq_* registered
+     - missing columns and the order of each slice's candidates
+   * - P + 7
+     - predictor
+     - victim of each slice, duplicate filter applied to the columns
+   * - P + 8
+     - predictor
+     - column and victim chosen, al_* and fq_* registered
 
-A footprint steers the victim 6 cycles after it leaves the predictor, within
-the limit of 9. An allocation registered at edge A reaches the slice pins at
-A + 1 and the entry at A + 2. The row registered at A is the first whose
-candidates see it, because its add falls on the same edge and the allocation
-wins, and those candidates reach a choice at A + 6. The choices at A + 1 to
-A + 5 still see the old state, so the predictor ignores the candidates of that
-bank for 8 cycles after an allocation (bank hold). The new entry shows as
-present from the choice at about A + 7, because a PENDING entry counts as
+A footprint row therefore steers the allocation 8 cycles after the predictor
+registers it, within the limit of 9. An allocation registered at edge A
+reaches the slice pins at A + 1 and the entry at A + 2. The score add of the
+row registered at A falls on that edge too, and the allocation wins. The
+victim flags and presence of a row show the new entry only when the row is
+registered at A + 1 or later, and a row registered at A can still allocate at
+A + 8 from the old state. The predictor therefore ignores the candidates of
+that bank for the 9 cycles after an allocation (bank hold), one more than the
+loop. Because a PENDING entry counts as present, later rows see the tile as
 present, and the predictor does not allocate a tile again within 16 cycles of
 allocating it (duplicate filter, from a history of the last four
 allocations).
@@ -390,23 +423,30 @@ Each bank is a single-port SRAM that does one read or one write a cycle.
 Lookups of one word in one cycle are merged into one read. Otherwise a bank
 serves one lookup port a cycle in round-robin order, and the losers retry
 from their queues. Fill rows wait in a pool of FILL_POOL = 8 rows in each
-slice and are written in cycles when their bank has no read. A fill row that
-has waited FILL_WAIT = 8 cycles takes its bank in the next cycle, and the read
-that it displaces waits one cycle and counts as a bank conflict.
+slice and are written in cycles when their bank has no read. Rows of a
+cancelled entry are dropped without a bank cycle.
 
-The bound follows from the two throughput figures. One tile every 10 cycles is
-16 rows in 10 cycles, or 1.6 bank writes a cycle across the 32 banks. A tile's
-16 rows all go to one bank at one row a cycle, so each tile holds its bank for
-at least 16 cycles and at least two tiles must be written at once. The fill
-engine keeps three tiles in flight and sends two rows a cycle.
+A row that has waited FILL_WAIT = 8 cycles is forced, and the oldest forced
+row of a bank takes the bank in the next cycle. The read that it displaces
+waits one cycle and counts as a bank conflict. Only one row of a bank can be
+forced in a cycle, and two rows of one tile can reach the pool in the same
+cycle on both lanes, so FILL_WAIT bounds the wait of the oldest row of a bank
+only. Every row is written within FILL_WAIT + FILL_POOL - 1 = 15 cycles of
+entering the pool.
 
-- With four independent ports, eight half-row reads a cycle fall on 32 banks,
-  so a bank is read about a quarter of the time. A fill row then finds its bank
-  free with probability 0.75 and waits a third of a cycle on average. A tile
-  takes about 16 / 0.75 = 21 cycles, and three tiles in flight could write
-  2.25 rows a cycle, more than the two lanes carry and more than the 1.6
-  needed. A row reaches the bound only if its bank is read in 8 cycles running,
-  with probability 0.25^8 = 1.5 x 10^-5, so the bound almost never displaces a
+The value of FILL_WAIT follows from the fill rate of one tile every 10 cycles,
+which is 16 rows in 10 cycles, or 1.6 bank writes a cycle across the 28 banks.
+A tile's 16 rows all go to one bank at one row a cycle, so each tile holds its
+bank for at least 16 cycles and at least two tiles must be written at once.
+The fill engine keeps three tiles in flight and sends two rows a cycle.
+
+- With four independent ports, eight half-row reads a cycle fall on 28 banks,
+  so a bank is read about 29% of the time. A fill row then finds its bank
+  free with probability 0.71 and waits about 0.4 cycles on average. A tile
+  takes about 16 / 0.71 = 22 cycles, and three tiles in flight could write
+  2.1 rows a cycle, more than the two lanes carry and more than the 1.6
+  needed. A row is forced only if its bank is read in 8 cycles running,
+  with probability 0.29^8 = 4 x 10^-5, so the bound almost never displaces a
   read.
 - The bound must let a tile finish in a bank that is read every cycle. Such a
   tile takes FILL_WAIT + 16 cycles, and three of them in flight must deliver a
@@ -420,21 +460,6 @@ FILL_WAIT = 8 is the largest value that both limits allow. The largest value
 is taken because a longer wait lets a burst of reads on one bank end before a
 fill row is forced into it.
 
-The merged workload is the costly case. Four ports that read the same rows
-read one word in each slice every cycle, so one bank per slice is read every
-cycle and the other seven are not read. Rows for the seven free banks are
-written at once. A tile whose victim lies in the bank being read takes about
-8 + 16 = 24 cycles, and three such tiles in flight still deliver one tile every
-8 cycles, so the fill rate holds. Each of its 16 rows displaces one merged
-read, however, and each port that reads that word loses one cycle, which it
-keeps for as long as it stays busy. The workload's read figure of at least
-3,960 rows per 1,000 cycles allows a loss of 40 rows, or about ten forced rows
-per 1,000 cycles when all four ports share the word, against 1,600 fill rows.
-The figure therefore holds only while the fills land in banks other than the
-ones being read, or the reads leave a bank within 8 cycles of a fill row's
-arrival. No value of FILL_WAIT removes this cost, because a bank read every
-cycle has no free cycle to give. The workload run measures it.
-
 
 Fill path
 =========
@@ -442,11 +467,19 @@ Fill path
 The predictor pushes each fill request (slice, entry, reference, level and
 tile) into the fill-request queue in the hub, FILL_QUEUE = 16 deep, and gets a
 credit back when the queue pops it. The core side of the fill engine, at the
-east end of the spine, takes a request when one of the ROB_SLOTS = 16 reorder
-slots is free. It records {slice, entry} in the slot table, computes the tile
-address from the BASE register of the reference and level, and pushes
-{slot, address} through an asynchronous FIFO with Gray-coded pointers to
-noc_clk. The noc side issues one AR for each request, with the slot as its ID.
+east end of the spine, pops a request when one of the ROB_SLOTS = 16 reorder
+slots is free, the FIFO to noc_clk has room and no hold after a reset is in
+force. It records {slice, entry} in the slot table, forms the tile address
+from the BASE register of the reference and level in two register stages, and
+pushes {slot, address} through a four-entry asynchronous FIFO with Gray-coded
+pointers to noc_clk.
+
+The noc side takes a request from the FIFO only when the reorder slot at its
+head is free on the noc side, which means that the slot's last read has ended
+and its release from the core side has arrived. This rule is needed because
+the core side can give a slot to a new fill as soon as it releases the slot,
+and the new request can cross before the release, since the two use separate
+synchronizers. The noc side then issues one AR with the slot as its ID.
 
 The reorder buffer is four fakeregfile_128x64 (rwp_rob_ram), written on
 noc_clk and read on core_clk. Beat k of slot s is written at address {s, k}
@@ -454,26 +487,87 @@ of all four RAMs, RAM j taking bits [64j + 63 : 64j] of the beat, so beat k
 holds rows 2k and 2k + 1. Pair A (RAMs 0 and 1) gives the even rows and pair B
 (RAMs 2 and 3) the odd rows, so the buffer gives two rows a cycle. Beats of
 different IDs may arrive in any order and interleave. A beat with an error
-response marks its slot failed. At rlast the slot's completion and failed
-flag cross to core_clk as toggles through rwp_sync, and the core side returns
-a release toggle the same way when the slot has been read out.
+response marks its slot failed. At rlast the failed flag is settled first and
+the slot's completion toggle changes one noc cycle later. Both cross to
+core_clk through rwp_sync, and the core side reads the failed flag one cycle
+after it sees the toggle. The core side returns a release toggle the same way
+when the slot has been read out or retired.
 
-The fill engine reads up to three completed slots at once and sends lane 0
-(even rows) and lane 1 (odd rows) to the slices on fw_*. The top holds
-FILL_POOL credits for each slice and the slice returns one on fw_credit for
-each row that leaves its pool, written or dropped. The slice writes rows as
-described under bank arbitration, counts them per entry, and makes the entry
-VALID when the sixteenth is written, or INVALID if it was cancelled, whose rows
-are dropped but still counted and credited. A failed slot sends no rows. The
-top sends fr_valid with the entry to its slice, which makes the entry INVALID,
-and counts the fill in FILL_ERRORS. An entry becomes VALID only after its last
-row is in the bank, so a lookup that hits always reads the new rows.
+The fill engine copies up to three completed slots at once and sends lane 0
+(even rows) and lane 1 (odd rows) to the slices on fw_*. Fill rows, retires
+(fr_*) and fill credits (fw_credit) pass one register stage between the east
+end and each slice, with one copy of the stage for each slice, so that the
+wire across the die lies between two top registers. The top holds FILL_POOL
+credits for each slice and spends one for each row that it sends. The slice
+returns one on fw_credit for each row that leaves its pool, written or
+dropped. A credit comes back 9 cycles after the row that spent it was sent
+(the credit loop), and it can be spent in the cycle it arrives. A slice can
+therefore take at most 8 rows in 9 cycles, and a tile needs at least
+18 cycles.
+
+The slice counts the rows of each entry and makes the entry VALID when the
+sixteenth is written, or INVALID if it was cancelled, whose rows are dropped
+but still counted and credited. It reports each install to the top on
+fill_done_*, and the top counts these in FILLS_DONE. A failed slot sends no
+rows. The top sends fr_valid with the entry to its slice, which makes the
+entry INVALID, and counts the retire in FILL_ERRORS. FILLS_ISSUED counts the
+requests as they enter the FIFO to noc_clk. An entry becomes VALID only after
+its last row is in the bank, so a lookup that hits always reads the new rows.
+
+
+Throughput
+==========
+
+The goals are four rows a cycle at the read ports less 1% (3,960 rows per
+1,000 cycles) and one installed tile every 10 cycles, both measured by the
+workload run. In that run four ports read the same rows of horizontally
+adjacent candidates, so their reads merge, and the memory model answers after
+80 ns at one beat a cycle.
 
 Eight beats at 1 GHz take 8 ns, or 9.6 core cycles, so one fill every
-10 cycles keeps the R channel 96% busy. A slot lives for the read latency plus
-about 27 ns of beats, crossing and write-back, and 16 slots at one fill every
-8.33 ns cover 133 ns, so the full rate holds up to a read latency of about
-100 ns.
+10 cycles keeps the R channel 96% busy. The plan allowed a slot about 107 ns
+from take to release, the 80 ns read latency and about 27 ns of beats,
+crossing and write-back. Sixteen slots at one fill every 8.33 ns cover 133 ns,
+so the full rate would hold up to a read latency of about 100 ns.
+
+Merged reads read one word in each slice every cycle, so one bank per slice
+is read every cycle and the other six are not read. Rows for the six free
+banks are written at once. A tile whose victim lies in the bank being read
+takes about FILL_WAIT + 16 = 24 cycles, and three such tiles in flight still
+deliver one tile every 8 cycles. Each of its rows, however, displaces one
+merged read, and each port that reads that word loses one cycle, which it
+keeps for as long as it stays busy. The read goal allows a loss of 40 rows per
+1,000 cycles, or about ten forced rows when all four ports share the word. No
+value of FILL_WAIT removes this cost, because a bank that is read every cycle
+has no free cycle to give.
+
+Both goals are missed as measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16
+
+   * - Figure printed by the bench
+     - Goal
+     - Measured
+   * - read_rows_per_kcycle (workload)
+     - at least 3,960
+     - 3,728
+   * - fill_cycles_per_tile (workload)
+     - at most 10.0
+     - 12.1
+   * - independent_read_rows_per_kcycle
+     - reported
+     - 3,924
+   * - independent_fill_cycles_per_tile
+     - reported
+     - 13.3
+
+The read figure loses 272 rows per 1,000 cycles. The cause is fill rows forced
+into the banks that the merged reads hold, each of which stalls all four
+ports. The fill figure is set by the reorder slots. A slot turns around in
+about 157 ns in the workload run, against about 107 ns planned, and 16 slots
+at 157 ns allow one tile every 9.8 ns, or 11.8 core cycles.
 
 
 Invalidation
@@ -506,13 +600,15 @@ The candidate stream carries the predictor's packets and the configuration
 packets in one sequence. The decoder in the hub handles INVALIDATE, CFG_WRITE
 and CFG_READ itself and forwards the other types to the predictor on pc_* in
 stream order, under PRED_CREDITS = 4 credits that the predictor returns on
-pc_credit. The QUOTA and PROTECT registers drive cfg_quota and cfg_prot_* of
-the predictor, and FINE_PASS reads its fine_* outputs. Status packets leave on
-the status stream in the order of the stream words that caused them, from a
-short queue in the hub. cand_ready falls whenever the status queue or the
-predictor's credits could run out. Formats, registers and counters are
-specified in *Gumala-RWP interface*, Candidate stream, Status stream and
-Registers.
+pc_credit. A word that the hub handles waits until the predictor has returned
+every credit, so packets take effect in stream order. The QUOTA and PROTECT
+registers drive cfg_quota and cfg_prot_* of the predictor, and FINE_PASS
+reads its fine_* outputs. Status packets leave on the status stream in the
+order of the stream words that caused them, from a four-entry queue in the
+hub. cand_ready falls whenever the hub's four-word input queue could run out
+of room, which happens while the predictor's credits or the status queue hold
+words back. Formats, registers and counters are specified in
+*Gumala-RWP interface*, Candidate stream, Status stream and Registers.
 
 
 Resets of one clock domain
@@ -521,10 +617,10 @@ Resets of one clock domain
 Each clock has its own reset, core_rst_n and noc_rst_n, asserted
 asynchronously and released through rwp_reset_sync in its own domain. The
 partitions receive the top's synchronized core reset and register it once at
-the pin. Each domain sees the other's reset through rwp_sync. A reset of
-either domain clears both halves of the request FIFO and all slot flags, each
-half through a synchronizer in its own domain. No port accepts a transfer
-while the logic behind it is in reset.
+the pin, on the free clock. Each domain sees the other's reset through
+rwp_sync. A reset of either domain clears both halves of the request FIFO and
+all slot flags, each half through a synchronizer in its own domain. No port
+accepts a transfer while the logic behind it is in reset.
 
 A core reset alone clears the core registers of all levels. All entries
 become INVALID, the read credits, queues, slot table, fill-request queue and
@@ -539,13 +635,21 @@ noc_rst_n is asserted only together with a reset of the attached interconnect
 port, which discards all outstanding reads, so no beat arrives after the reset
 for a read issued before it. Without that rule, late beats of old reads could
 be written into a reused slot and installed as a new tile. The core side sees
-the reset and retires all slots in flight without an install (fr_valid to its
-slice), counts each in FILL_ERRORS and sets NOC_RESET. The read ports, the
-streams and the fill-request queue keep running, and the queued requests wait.
+the reset and retires every slot held at the reset without an install
+(fr_valid to its slice), counts each in FILL_ERRORS and sets NOC_RESET. No
+release is sent to the noc side for these slots. A tile that is being copied
+into its bank is stopped as well. The fill engine sends none of its remaining
+rows, and its retire waits until that slice's pool is empty, so that no row
+of the tile follows the retire. The read ports, the streams and the
+fill-request queue keep running, and the queued requests wait.
 
 After either reset the core side issues no new fill until it sees a
-synchronized flag from the noc side that no read is in flight. The timing of
-ready after each reset is specified in *Gumala-RWP interface*, Resets.
+synchronized flag from the noc side that no read is in flight. That flag's
+synchronizer resets to busy. After a noc reset, new fills also wait until
+every slot held at the reset has retired, because the flag can arrive before
+the old slots are retired, and a fill issued then would be retired with them.
+The timing of ready after each reset is specified in *Gumala-RWP interface*,
+Resets.
 
 
 Revision B0
@@ -577,11 +681,11 @@ A0 is built so that each change is a small rewiring:
   a mux in the predictor. A0 selects the PROTECT register (none by default),
   and B0 moves the select to the fine-pass register, which PASS packets set.
   The fine-pass register exists in A0 and drives only FINE_PASS.
-- Candidates computed with an old protected reference are still in the loop
-  for up to 6 cycles after a change. The predictor therefore accepts no victim
-  for 8 cycles after any change of the protected reference that it sends to
-  the slices. The change is detected after the A0/B0 mux, so the guard covers
-  PASS packets in B0 as well as PROTECT writes in A0.
+- Rows sent with an old protected reference can still allocate up to 8 cycles
+  after a change. The predictor therefore accepts no victim for 9 cycles after
+  any change of the protected reference that it sends to the slices
+  (protected-reference guard). The change is detected after the A0/B0 mux, so
+  the guard covers PASS packets in B0 as well as PROTECT writes in A0.
 - The fill-request queue's full flag exists in A0, STATUS bit 2 is present
   and tied to 0, and a configuration write already clears sticky bits.
 
@@ -625,16 +729,18 @@ the middle of its spine-facing edge, and to the top's registers. noc_clk
 enters on the east edge and stays in the east end of the spine.
 
 The encoder idles between frames with its clocks running, so each level gates
-its clock at its root with one rwp_clock_gate (u_root_gate), just inside the
-partition's clock pin or at the top's root. Its enable is the OR of the raw
-valid inputs of the level, taken before their pin registers, and of the
-level's busy registers. Its test enable is scan_en. Only the pin register of
-core_rst_n, and in the top the reset synchronizers, stay on the free clock.
-The noc_clk domain is not gated. The gate's clock leads the registers it feeds
-by the insertion delay of the level's tree. An input that arrives 600 ps
-after the clock therefore leaves the enable about 233 ps, less that insertion
-delay and the gate's setup, and the OR is placed beside the gate, next to the
-pins, to keep that path short.
+core_clk at its root with one rwp_clock_gate (u_root_gate), just inside the
+partition's clock pin or at the top's root. The gate's clock leads the
+registers that it feeds by the insertion delay of the tree below it, about
+170 to 370 ps, so an input that arrives at its port budget cannot reach the
+gate's enable in time. Every input that can arrive while a level is idle is
+therefore captured in a pin register on the free-running clock. The enable is
+the OR of those registered valid bits and the level's busy registers, and
+never takes a raw pin. A pin register opens the gate for the next edge, so
+the latencies are those of an ungated design. The pin register of core_rst_n
+also runs on the free clock, as do, in the top, the reset synchronizers and
+the synchronizers from noc_clk. The gate's test enable is scan_en. The
+noc_clk domain is not gated.
 
 Idle standard-cell power must stay within 15% of the full-load figure, and it
 is taken from the windows that the workload run marks.
@@ -659,56 +765,69 @@ The skew across the hierarchy is at most 120 ps, shared as follows.
 Port registers of a partition sit within 30 ps of its mean clock arrival,
 which is taken from the partition's own budgets. A path between two
 partitions can see the top's 40 ps and the 20 ps mismatch, which it takes
-from its 417 ps of top wire.
+from its 417 ps of top wire. In the first routes the registers of all levels
+and the memories lay within about 90 ps of each other at SS, midway between
+early and late arrival. The earliest early against the latest late arrival,
+with the 5% derates, gives 186.4 ps, so the 120 ps target is not yet shown.
 
 
 Scan
 ====
 
-Each chain holds one clock domain and at most about 1,000 flops. The layout
-flow swaps the flops for scan flops after the floorplan and stitches each
-chain in placement order. The synchronizers (rwp_sync and rwp_reset_sync) stay
-off the chains. Clock gates take their test enable from scan_en, and
-test_mode makes each reset synchronizer pass its reset pin straight through,
-so that the resets are controlled from the pins during test.
+Each chain holds one clock domain and at most about 1,000 flops. The RTL ties
+the scan outputs of every level to 0, and the layout flow builds the chains.
+It swaps the flops for scan flops after the floorplan, and after global
+placement it stitches each chain through one vertical stripe of the level, up
+and back down, so that both ends lie at the pin edge. Each scan output is
+driven by a BUFx4_ASAP7_75t_R. The synchronizers (rwp_sync and
+rwp_reset_sync), whose flops have an asynchronous reset, stay off the chains,
+and the spare flops are on them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 62
+   :widths: 16 20 48 16
 
    * - Level
      - Chains
      - Top scan ports
+     - Longest chain
    * - rwp_top
-     - TOP_CHAINS = 8
-     - 0 to 7, chains 0 to 6 on core_clk and chain 7 on noc_clk
+     - TOP_CHAINS = 20
+     - 0 to 19, chains 0 to 18 on core_clk and chain 19 on noc_clk
+     - 794 flops
    * - rwp_pred
-     - PRED_CHAINS = 4
-     - 8 to 11
+     - PRED_CHAINS = 6
+     - 20 to 25
+     - 674 flops
    * - rwp_slice
-     - SLICE_CHAINS = 8
-     - 12 to 19 (u_slice0), 20 to 27, 28 to 35, 36 to 43 (u_slice3)
+     - SLICE_CHAINS = 11
+     - 26 to 36 (u_slice0), 37 to 47, 48 to 58, 59 to 69 (u_slice3)
+     - 856 flops
 
-The top therefore has SCAN_CHAINS = 44 scan ports, and it passes each
-partition's chains straight through. The number of chains of a level is its
-flop count divided by 1,000, rounded up, so the counts above are confirmed or
-raised after the first synthesis. A directory of 128 entries of about 35 bits
-already holds about 4,500 flops, and the slice's queues, pool and pin
-registers add about 3,000 more, close to the 8,000 that eight chains hold.
-Chains shift at 100 MHz with scan_en and test_mode high, and the scan ports
-have 30% of the 10 ns period.
+The top therefore has SCAN_CHAINS = 70 scan ports, and it passes each
+partition's chains straight through. The counts were set from the register
+counts of the first synthesis, so that no chain exceeds about 1,000 flops
+once the spare flops are added. Chains shift at 100 MHz with scan_en and
+test_mode high, and the scan ports have 30% of the 10 ns period.
+
+Clock gates take their test enable from scan_en. test_mode makes each reset
+synchronizer pass its reset pin straight through, so that the resets are
+controlled from the pins during test. The bypass is built from two kit cells
+(INVx1_ASAP7_75t_R and AO22x1_ASAP7_75t_R), so that synthesis keeps it as a
+cell of its own and cannot fold the raw reset pin into the logic it feeds.
 
 
 Power
 =====
 
-The grid has M1 rails at all levels, straps up to M6 inside the partitions
-as each needs, M7 straps at the top, and M8 and M9 at the top only. A
-partition's grid hangs from the top's M7 straps over it, so its drop adds to
-the top's.
-The static IR-drop limit of 3% of the supply per rail is therefore shared as
-2% for the top and 1% inside a partition. The strap pitch of each level is set
-from its first static IR analysis.
+Every level has M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch. A
+partition takes its supply on its M6 straps, which the top's M7 straps
+(10.8 um pitch) reach through vias, so its drop adds to the top's. The top
+adds M8 and M9 straps at a 21.6 um pitch and has its supply pins on M9. The
+memories have their supply pins on M4 and connect to the M5 straps over them.
+The static IR-drop limit of 3% of the supply per rail is shared as 2% for the
+top and 1% inside a partition. No static IR analysis has been run yet, so the
+strap pitches are not yet confirmed by one.
 
 .. list-table::
    :header-rows: 1
@@ -721,9 +840,9 @@ from its first static IR analysis.
      - Level total
    * - rwp_slice
      - fakeram_256x128
-     - 8
+     - 7
      - 4.0 mW
-     - 32 mW
+     - 28 mW
    * - rwp_pred
      - fakeram_256x64
      - 2
@@ -735,9 +854,9 @@ from its first static IR analysis.
      - 2.0 mW
      - 8 mW
 
-The block's macros draw about 141 mW, or 224 mA at 0.63 V. These figures rest
-on typical-only SRAM views and are estimates. Standard-cell power is set after
-the first synthesis, from the activity of the workload run.
+The block's macros draw about 4 x 28 + 5 + 8 = 125 mW, or 198 mA at 0.63 V.
+These figures rest on typical-only SRAM views and are estimates.
+Standard-cell power is taken from the activity of the workload run.
 
 
 Spare cells
@@ -745,37 +864,56 @@ Spare cells
 
 Each level holds spare kits of at least 2% of its standard-cell area, and
 each instance lies within 20 um of a kit. A kit contains the cells below,
-about 2.3 um2 before the scan swap. Spare flops are clocked from the level's
-gated clock and sit on its scan chains, inputs are tied, and outputs are left
-open.
+about 2.0 um2. Spare flops are clocked from the level's gated clock, take
+scan_en and sit on its scan chains. All inputs are tied to the kit's tie cell,
+and outputs are left open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15
+   :widths: 60 15
 
    * - Cell
      - Count
-   * - DFFHQNx1_ASAP7_75t_R
-     - 2
    * - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R, INVx1_ASAP7_75t_R
-     - 4 each
-   * - XOR2xp5_ASAP7_75t_R, AOI22xp5_ASAP7_75t_R, OAI22xp5_ASAP7_75t_R
      - 2 each
-   * - BUFx2_ASAP7_75t_R
-     - 2
-   * - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+   * - AOI22x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R, XOR2x1_ASAP7_75t_R,
+       NAND3x1_ASAP7_75t_R, AO21x1_ASAP7_75t_R, BUFx2_ASAP7_75t_R
      - 1 each
+   * - SDFHx1_ASAP7_75t_R
+     - 2
+   * - TIELOx1_ASAP7_75t_R
+     - 1
 
-The number of kits is 2% of the cell area divided by 2.3 um2, rounded up. With
-the cell estimates this is about 78 kits in a slice, 54 in the predictor and
-36 in the top, and the final counts are set after the first synthesis. Kits
-are placed on a grid with a pitch of at most 28 um, so that no point lies
-farther than 20 um from a kit. In the partitions the area sets the count, and
-the kits lie about 14 um apart. In the top the distance sets it, because the
-top's cells are spread along the spine and through the hub, and two rows of
-kits along a 637 um spine already take about 46. B0's top change needs five
-flops (a 4-bit counter and the sticky bit), so at least three kits lie beside
-the fill-request queue.
+Kits are placed after global placement, only where four rows stand, on a
+square grid sized for 2.4% of the cell area over the area of the rows. A kit
+is then added wherever a stretch of rows lies more than 19 um from every kit.
+In the partitions the area sets the count, and in the top the distance sets
+it, because the top's cells are spread along the spine and through the hub.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 30 20
+
+   * - Level
+     - Kits
+     - Share of cell area
+     - Farthest cell
+   * - rwp_slice
+     - 132
+     - 2.67% placed, 2.49% routed
+     - 15.5 um
+   * - rwp_pred
+     - 33
+     - 2.54% placed, 2.61% routed
+     - 12.6 um
+   * - rwp_top
+     - 192
+     - not yet recorded
+     - 18.5 um
+
+B0's top change needs five flops (a 4-bit counter and the sticky bit), that
+is three kits within reach of the fill-request queue in the hub. The kits
+near the queue have not yet been checked for this.
 
 
 Floorplan
@@ -794,171 +932,133 @@ Floorplan
                   south: core_clk, core_rst_n, test
 
 Slices 2 and 3 are the same hardened block as slices 0 and 1, mirrored about
-the x axis. Plain channels between partitions are at most 12 um. The hub holds
-the fill-request queue, the configuration decoder, the status builder and the
-clock root, and is made no wider than it needs, with slices 2 and 3 moved in
-to meet it. The reorder buffer, the fill engine and all of the noc_clk logic
-sit at the east end of the spine. Partitions route M1 to M6 and the top M1 to
-M7, with signal routing from M2, and M8 and M9 carry power. Over a partition
-the top has only M7, which is vertical, so all east-west top wires run in
-the spine and the stream wires run north to south over the predictor on M7.
+the x axis. Partitions stand 4.32 um apart, and these plain channels hold no
+rows. The hub holds the fill-request queue, the configuration decoder, the
+status builder and the clock root, and slices 2 and 3 are moved in to meet
+it. Its width is its registers' share of the top's planned cell area at 60%
+utilization, over the slice height, and at least 21.6 um (25.92 um in the
+last floorplan). The reorder buffer, the fill engine and all of the noc_clk
+logic sit at the east end of the spine. The four reorder-buffer RAMs stand in
+two facing pairs west of an 18 um column kept for the AXI registers.
+
+Signal routing uses M2 to M6 in the partitions and M2 to M7 in the top, and
+M8 and M9 carry power. Over a partition the top has only M7, which is
+vertical, so all east-west top wires run in the spine and the stream wires
+run north to south over the predictor on M7.
 
 Outlines
 --------
 
-Standard-cell area is taken as 0.12 um2 a cell, plus 12% for the clock tree
-and repair and 2% for spares. Utilization is the area of placed standard cells
-(taps, ties, spares and buffers included, fill and decap excluded) over the
-core area left free of macros and their 2 um halos. The figures below come
-from the cell estimates. The final outlines are set after the first synthesis
-from the same formulas.
+The standard-cell area of a level is planned as its synthesized cell area,
+plus the growth from the scan swap, plus 12% for the clock tree and repair,
+plus 2% of the cell area for spares. Utilization is the area of placed
+standard cells (taps, ties, spares and buffers included, fill and decap
+excluded) over the core area left free of macros and their 2 um halos. The
+core holds the planned area and the taps at the target utilization, plus the
+area under the macros and their halos. Sites, rows and the M4 and M5 tracks
+meet every 2.16 um, so each core edge is a multiple of 2.16 um, and the die
+adds 2.16 um on each side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 34 33 33
 
    * - Quantity
      - rwp_slice
      - rwp_pred
-   * - cells (estimate)
-     - 65,000
-     - 45,000
-   * - standard-cell area, cells x 0.12 x 1.14
-     - 8,892 um2
-     - 6,156 um2
+   * - synthesized cells
+     - 68,220
+     - 15,903
    * - macros
-     - 8 x 16.72 x 84.0 = 11,236 um2
-     - 2 x 16.72 x 42.0 = 1,404 um2
-   * - macros with 2 um halos
-     - 8 x 20.72 x 88.0 = 14,587 um2
-     - 2 x 20.72 x 46.0 = 1,906 um2
+     - 7 x fakeram_256x128, 16.72 x 84.0 um
+     - 2 x fakeram_256x64, 16.72 x 42.0 um
    * - utilization target
      - 62%
      - 65%
-   * - core area, halo area + cell area / target
-     - 28,930 um2
-     - 11,380 um2
    * - width
-     - 258 um, set by the banks
-     - 101 um
-   * - height
-     - 112 um
-     - 112 um, that of the slices
+     - set by the bank row
+     - square core, or the memory pair if wider
+   * - die as placed
+     - 213.84 x 151.20 um
+     - 84.24 x 84.24 um
 
-Inside a slice the banks stand along the far edge in facing pairs, because
-all fakeram pins lie on one long edge, and each pair shares one pin channel.
-A pair brings 534 pins into its channel (rd_out, wd_in, addr_in, ce_in, we_in
-and clk of two banks). The vertical layers M3 and M5 give 48.6 tracks per um,
-of which about 23 are usable, so the channel needs about 23 um of routing and
-is 27 um wide with its halos. Four pairs, 4 um between the backs of
-neighbouring pairs and a 2 um halo at each end give a width of
-4 x (2 x 16.72 + 27) + 3 x 4 + 2 x 2 = 258 um. The height is the core area
-over the width. The band between the banks and the pin edge, and the pair
-channels, hold the directory, the scores and the crossbar. The predictor has
-the slices' height so that the north row is even, and its width is its core
-area over that height.
+Inside a slice the banks stand along the edge away from the pins in facing
+pairs, because all fakeram pins lie on one long edge. The west bank of a pair
+is mirrored so that both face a 20 um channel (16 um between the halos),
+which takes the 534 pins of the two banks. Pairs stand 4 um apart, and the
+seventh bank stands alone at the end of the row. The row is
+4 x (2 x 16.72 + 20) + 3 x 4 - 16.72 = 209.04 um wide, which gives a core
+209.52 um wide. The height is the core area over that width. The band between
+the banks and the pin edge holds the directory, the scores and the crossbar,
+and the pair channels hold rows as well. The predictor's two memories stand as
+one facing pair in the same way along its north edge.
 
-The die is then about 2 x 258 + 101 + 2 x 10 = 637 um wide with 10 um
-channels, and 2 x 112 + 50 = 274 um high with the spine between the rows.
+The top's core is two slice widths, the predictor's width and two channels
+wide, and two slice heights and the spine high. In the last floorplan of the
+top, made with the partition outlines of the first routes (slices
+213.84 x 149.04 um and the predictor 92.88 x 90.72 um), this gave a die of
+533.52 x 386.64 um. With the outlines above the same rule gives
+524.88 x 390.96 um.
 
 Spine
 -----
 
-The spine's height follows from the wires that cross its busiest cut, which
-lies between the centre column and slices 1 and 3. The top's horizontal
-layers M2, M4 and M6 have 27.8, 20.8 and 15.6 tracks per um, of which about 30
-in all are usable after power, vias and pin access.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 15
-
-   * - Wires across the cut
-     - Count
-   * - lookups to slices 1 and 3 (116 each)
-     - 232
-   * - aligned halves of slices 1 and 3, one 134-bit bus per port
-     - 536
-   * - fill lanes to slices 0 and 2 (data, entry, row, valid)
-     - 282
-   * - fill credits, retirements and completions of slices 0 and 2
-     - 29
-   * - footprint rows to slices 1 and 3
-     - 45
-   * - presence and victim candidates of slices 1 and 3 (117 each)
-     - 234
-   * - allocations to slices 1 and 3, and invalidation
-     - 45
-   * - fill requests from the hub to the east end
-     - 35
-   * - scan, scan enable and status events
-     - 39
-   * - total
-     - 1,477
-
-At 30 tracks per um the cut needs 49 um, so the spine is 50 um high. The
-count relies on one property of the read path. A two-tile row always has
-one half in slice 1 or 3, so the aligned halves of those slices share one bus
-per port, with a short queue beside them for the cycles after a conflict in
-which both deliver. The top's first global route confirms the height.
+The spine's height follows from the nets that cross its busiest cut, beside
+the predictor's column. The first global route of the top counted 5,002 nets
+across it. They are the read responses of the east slices on their way to the
+west read ports, the lookups, the fill rows, the footprint rows and the
+victim candidates. The plan had estimated about 1,400 wires, because it left
+out the read responses of the east slices and the per-slice copies of the
+lookup registers. The spine is therefore sized for 5,000 wires at about
+60 usable tracks per um over the top's routing layers M2 to M7. That is
+83.3 um, or 84.24 um on the 2.16 um grid. The global route of the top then
+ended with 2,343 gcell-edge tracks over the adjusted capacity, all within the
+real capacity, and detailed routing ended with no violation.
 
 Pins
 ----
 
-Partition pins lie on the spine-facing edge, on M3 and M5, no closer than two
-tracks (0.072 um on M3 and 0.096 um on M5). Top pins on the west and east
-edges can only lie in the spine, because the top has no horizontal layer over
-the slices. They use M2, M4 and M6 at two tracks (0.072, 0.096 and 0.128 um).
-The counts below are taken from the port lists with BANKS = 8 and
-ENTRY_W = 7.
+Partition pins lie on the spine-facing edge on M5, with the clock pin at the
+middle of the edge and the scan ports at the foot of their chains' stripes.
+Top pins on the west and east edges can only lie in the spine, because the
+top has no horizontal layer over the slices. They use M4 and M6. Pins on the
+north and south edges use M5 and M7, and core_clk is on M5 at the middle of
+the hub. The counts below are taken from the port lists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 10 18 16
+   :widths: 36 30 12
 
    * - Edge
      - Length
      - Pins
-     - Pin places
-     - Used
    * - rwp_slice, spine side
-     - 258 um
-     - 1,177
-     - 6,265
-     - 19%
+     - 213.84 um
+     - 1,169
    * - rwp_pred, spine side
-     - 101 um
-     - 705
-     - 2,462
-     - 29%
+     - 84.24 um
+     - 653
    * - top west (read ports)
-     - 50 um of spine
+     - 84.24 um of spine
      - 648
-     - 1,604
-     - 40%
    * - top east (AXI, noc_clk, noc_rst_n)
-     - 50 um of spine
+     - 84.24 um of spine
      - 333
-     - 1,604
-     - 21%
-   * - top north (streams), M7 over the predictor
-     - 101 um
+   * - top north (streams), over the predictor
+     - the predictor's width
      - 132
-     - 789
-     - 17%
-   * - top south (clock, reset, test)
-     - hub width
-     - 92
-     - set after the first synthesis
-     -
+   * - top south (clock, reset, test), under the hub
+     - the hub's width
+     - 144
 
-The slice's 1,177 pins are 19 clock, reset and scan pins, 2 slice_id,
-116 lookup, 536 response, 45 footprint, 117 candidate, 36 allocation,
+The slice's 1,169 pins are 25 clock, reset and scan pins, 2 slice_id,
+116 lookup, 536 response, 45 footprint, 103 candidate, 36 allocation,
 8 invalidation, 280 fill-row, 2 credit, 8 retirement and 8 completion pins.
-The predictor's 705 are 11 clock, reset and scan pins, 66 stream,
-39 configuration, 4 fine-pass, 45 footprint, 468 candidate, 39 allocation,
-32 fill-request and 1 credit pin. The slice's clock pin is at the middle of
-its edge.
+The predictor's 653 are 15 clock, reset and scan pins, 66 stream,
+39 configuration, 4 fine-pass, 45 footprint, 412 candidate, 39 allocation,
+32 fill-request and 1 credit pin. The densest edge is the predictor's, at
+about 8 pins per um of core edge against 20.8 tracks per um on M5.
+
 
 Partition port budgets
 ======================
@@ -986,21 +1086,22 @@ because it is synchronous there. Drivers are BUFx4_ASAP7_75t_R and loads
      - 3 ns
 
 The split gives each partition one register stage at its pins and leaves the
-larger share to the top wire, whose longest route between partitions, from the
-west end of slice 0 or 2 to the east end of the predictor, is about 430 um. The
-footprint, candidate and allocation paths of the loop cross the top this way
-with no register in the top, and they also carry the top's share of the clock
-skew (see Clocking). Flat timing across the hierarchy checks the sum.
+larger share to the top wire. The footprint, candidate and allocation paths
+of the loop cross the top this way with no register in the top, and they also
+carry the top's share of the clock skew (see Clocking). Lookups, fill rows,
+retires and fill credits, which run from one end of the spine to every slice,
+pass a top register of their own for each slice instead. Flat timing across the
+hierarchy checks the sum.
 
 
 Verification
 ============
 
 The top-level testbench is written from this specification and checks the
-pixels of each hit against the frames that its AXI memory model serves. Its runs
-are listed below. The memory model answers after 80 ns at one beat per cycle
-unless a run says otherwise. It discards outstanding reads at a noc reset and
-asserts that no beat arrives without a request.
+pixels of each hit against the frames that its AXI memory model serves. Its
+runs are listed below. The memory model answers after 80 ns at one beat per
+cycle unless a run says otherwise. It discards outstanding reads at a noc
+reset and asserts that no beat arrives without a request.
 
 .. list-table::
    :header-rows: 1
@@ -1035,22 +1136,48 @@ asserts that no beat arrives without a request.
    * - edges
      - frame edges and the quarter level
 
+The workload and independent runs print the figures of the Throughput section,
+and the workload run also prints load_start_ns, load_end_ns, idle_start_ns
+and idle_end_ns, the windows for power.
+
+The fill, evict and read ordering was model-checked before its RTL was
+written, by a message model of allocation, fills, AXI IDs, completion,
+invalidation and both resets, and by a cycle model of one slice's pipeline.
+``make model`` runs both. The models are cut down to the smallest size at
+which requests collide, and the pipeline model checks deadlock but not
+liveness. They forced the five rules below, which the sections above state.
+Each counterexample is kept as a test case. The bench does not yet run these
+cases as directed tests.
+
 .. list-table::
    :header-rows: 1
-   :widths: 56 44
+   :widths: 40 22 16 22
 
-   * - Figure printed
-     - Goal
-   * - read_rows_per_kcycle (workload)
-     - at least 3,960
-   * - fill_cycles_per_tile (workload)
-     - at most 10.0
-   * - independent_read_rows_per_kcycle, independent_fill_cycles_per_tile
-     - reported
-   * - load_start_ns, load_end_ns, idle_start_ns, idle_end_ns
-     - power windows
-
-The fill, evict and read ordering is model-checked before its RTL is written,
-by a message model of allocation, fills, AXI IDs, completion, invalidation and
-both resets, and by a cycle model of one slice's pipeline. ``make model`` runs
-both.
+   * - Rule
+     - Section
+     - Model
+     - Case
+   * - the noc side takes a request only when the slot at its head is free
+       on the noc side
+     - Fill path
+     - message
+     - model_slot_reuse_before_release
+   * - a noc reset retires a tile being copied into its bank, with no release
+     - Resets of one clock domain
+     - message
+     - model_noc_reset_during_copy
+   * - after a noc reset, new fills wait for every old slot to retire and for
+       the no-read-in-flight flag
+     - Resets of one clock domain
+     - message
+     - model_noc_reset_then_new_fill
+   * - FILL_WAIT applies to the oldest row of a bank, and every row is written
+       within 15 cycles
+     - Bank arbitration and the fill-wait bound
+     - pipeline
+     - model_fill_rows_same_bank
+   * - a lookup whose compare is registered on the edge of an allocation or
+       invalidation of its entry misses
+     - Read path
+     - pipeline
+     - model_lookup_at_allocation_edge
