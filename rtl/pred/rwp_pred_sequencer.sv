@@ -23,7 +23,8 @@ module rwp_pred_sequencer
   output logic                       busy
 );
 
-  localparam logic [6:0] LAST_SB_X = 7'd119;
+  localparam int COLUMNS = 120;
+  localparam logic [6:0] LAST_SB_X = 7'(COLUMNS - 1);
 
   typedef enum logic [2:0] {
     SEQ_IDLE,
@@ -45,6 +46,9 @@ module rwp_pred_sequencer
   logic        take_final;
   logic        take_coloc;
   logic        take_pass;
+  logic [6:0]  current_x;
+  logic [6:0]  current_y;
+  logic        current_seen;
 
   assign packet_type = head_data[63:60];
   assign packet_ref = head_data[2:0];
@@ -64,14 +68,13 @@ module rwp_pred_sequencer
 
   assign take_frame = pop && packet_type == PKT_FRAME;
   assign take_superblock = pop && packet_type == PKT_SUPERBLOCK;
-  assign take_final = pop && packet_type == PKT_FINAL_MV && packet_ref != 3'd7;
+  assign take_final = pop && packet_type == PKT_FINAL_MV && packet_ref != 3'd7 && current_seen;
   assign take_coloc = pop && packet_type == PKT_COLOC_MV && packet_ref != 3'd7;
   assign take_pass = pop && packet_type == PKT_PASS;
 
   // frame registers
   logic [REFS-1:0]           enables;
   logic [REFS-1:0][5:0]      distance;
-  logic [REFS-1:0]           written;
 
   always_ff @(posedge clk) begin
     if (take_frame) begin
@@ -123,8 +126,8 @@ module rwp_pred_sequencer
   logic [REFS-1:0][31:0] above_left_mv;
   logic [REFS-1:0][31:0] above_right_mv;
   logic [REFS-1:0]       coloc_seen;
-  logic [REFS-1:0]       above_used;
-  logic [REFS-1:0]       above_left_usable;
+  logic [REFS-1:0]       left_current;
+  logic [REFS-1:0]       left_usable;
 
   always_ff @(posedge clk) begin
     if (projected_valid) begin
@@ -136,27 +139,87 @@ module rwp_pred_sequencer
   end
 
   // superblock position and the one before it
-  logic [6:0] current_x;
-  logic [6:0] current_y;
-  logic       current_seen;
+  logic       same_row;
+  logic       next_row;
   logic       adjacent;
+  logic       repeated;
+  logic       follows_left;
+  logic       follows_self;
+  logic       row_kept;
+  logic       row_advanced;
   logic [2:0] read_step;
   logic [2:0] final_ref;
   logic [31:0] final_mv;
 
-  assign adjacent = current_seen && current_y == head_data[14:8] && current_x + 1'b1 == head_data[6:0];
+  assign same_row = current_seen && head_data[14:8] == current_y;
+  assign next_row = current_seen && head_data[14:8] == current_y + 1'b1;
+  assign adjacent = same_row && head_data[6:0] == current_x + 1'b1;
+  assign repeated = same_row && head_data[6:0] == current_x;
   assign sb_x = current_x;
   assign sb_y = current_y;
+
+  // written flags per column and reference, row parity per column
+  logic [COLUMNS-1:0][REFS-1:0] column_written;
+  logic [COLUMNS-1:0]           column_row;
+  logic [REFS-1:0]              above_written;
+  logic [REFS-1:0]              above_right_written;
+
+  always_comb begin
+    above_written = '0;
+    above_right_written = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (7'(c) == current_x && column_row[c] != current_y[0]) begin
+        above_written = column_written[c];
+      end
+      if (7'(c) == current_x + 1'b1 && column_row[c] != current_y[0]) begin
+        above_right_written = column_written[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      if (state == SEQ_MV_READ && 7'(c) == current_x) begin
+        column_row[c] <= current_y[0];
+      end
+    end
+  end
+
+  // the flags cover rows sb_y - 1 and sb_y only, told apart by the row parity. a step to the next
+  // row keeps the columns written in the row left behind, any other row change clears them all,
+  // and the first final vector of a column in a row clears what the row above left in it
+  always_ff @(posedge clk) begin
+    if (!rst_n || take_frame) begin
+      column_written <= '0;
+    end else begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (state == SEQ_MV_READ && 7'(c) == current_x) begin
+          if (column_row[c] != current_y[0]) begin
+            column_written[c] <= '0;
+          end
+          column_written[c][final_ref] <= 1'b1;
+        end
+        if (state == SEQ_SB_READ && read_step == 3'd0) begin
+          if (!row_kept && !(row_advanced && column_row[c] != current_y[0])) begin
+            column_written[c] <= '0;
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SEQ_IDLE;
       enables <= '0;
-      written <= '0;
       coloc_seen <= '0;
-      above_used <= '0;
-      above_left_usable <= '0;
+      left_current <= '0;
+      left_usable <= '0;
       current_seen <= 1'b0;
+      follows_left <= 1'b0;
+      follows_self <= 1'b0;
+      row_kept <= 1'b0;
+      row_advanced <= 1'b0;
       current_x <= '0;
       current_y <= '0;
       read_step <= '0;
@@ -178,12 +241,14 @@ module rwp_pred_sequencer
         SEQ_IDLE: begin
           if (take_frame) begin
             enables <= head_data[6:0];
-            written <= '0;
             coloc_seen <= '0;
+            left_current <= '0;
+            left_usable <= '0;
             current_seen <= 1'b0;
           end
           if (take_final) begin
-            written[packet_ref] <= 1'b1;
+            left_current[packet_ref] <= 1'b1;
+            left_usable[packet_ref] <= 1'b0;
             ram_ce <= 2'b01 << packet_ref[2];
             ram_we <= 1'b0;
             ram_addr <= {current_x, packet_ref[1]};
@@ -193,7 +258,17 @@ module rwp_pred_sequencer
             current_x <= head_data[6:0];
             current_y <= head_data[14:8];
             current_seen <= 1'b1;
-            above_left_usable <= adjacent ? above_used : '0;
+            follows_left <= adjacent;
+            follows_self <= repeated;
+            row_kept <= same_row;
+            row_advanced <= next_row;
+            if (adjacent) begin
+              left_usable <= left_current;
+              left_current <= '0;
+            end else if (!repeated) begin
+              left_usable <= '0;
+              left_current <= '0;
+            end
             ram_ce <= 2'b11;
             ram_we <= 1'b0;
             ram_addr <= {head_data[6:0], 1'b0};
@@ -227,15 +302,17 @@ module rwp_pred_sequencer
             3'd2: ram_addr <= {current_x + 1'b1, 1'b1};
             default: ram_ce <= '0;
           endcase
+          // a repeated superblock keeps the above vectors read before its own final vectors
           if (read_step == 3'd4) begin
             for (int r = 0; r < REFS; r++) begin
               candidate_ok[r][0] <= enables[r] && coloc_seen[r];
-              candidate_ok[r][1] <= enables[r] && written[r] && current_y != '0;
-              candidate_ok[r][2] <= enables[r] && written[r] && current_x != '0;
-              candidate_ok[r][3] <= enables[r] && above_left_usable[r];
-              candidate_ok[r][4] <= enables[r] && written[r] && current_y != '0 && current_x != LAST_SB_X;
+              if (!follows_self) begin
+                candidate_ok[r][1] <= enables[r] && above_written[r] && current_y != '0;
+                candidate_ok[r][3] <= follows_left && candidate_ok[r][1];
+              end
+              candidate_ok[r][2] <= enables[r] && left_usable[r] && current_x != '0;
+              candidate_ok[r][4] <= enables[r] && above_right_written[r] && current_y != '0 && current_x != LAST_SB_X;
             end
-            above_used <= enables & written & {REFS{current_y != '0}};
             coloc_seen <= '0;
             rows_start <= 1'b1;
             state <= SEQ_SB_ROWS;
@@ -266,21 +343,25 @@ module rwp_pred_sequencer
 
   // above row, captured a cycle after each read; the old above vector becomes above-left
   always_ff @(posedge clk) begin
-    if (take_superblock) begin
+    if (take_superblock && adjacent) begin
       above_left_mv <= above_mv;
     end
     if (state == SEQ_SB_READ) begin
       case (read_step)
         3'd1: begin
-          above_mv[0] <= ram_rdata[0][31:0];
-          above_mv[1] <= ram_rdata[0][63:32];
-          above_mv[4] <= ram_rdata[1][31:0];
-          above_mv[5] <= ram_rdata[1][63:32];
+          if (!follows_self) begin
+            above_mv[0] <= ram_rdata[0][31:0];
+            above_mv[1] <= ram_rdata[0][63:32];
+            above_mv[4] <= ram_rdata[1][31:0];
+            above_mv[5] <= ram_rdata[1][63:32];
+          end
         end
         3'd2: begin
-          above_mv[2] <= ram_rdata[0][31:0];
-          above_mv[3] <= ram_rdata[0][63:32];
-          above_mv[6] <= ram_rdata[1][31:0];
+          if (!follows_self) begin
+            above_mv[2] <= ram_rdata[0][31:0];
+            above_mv[3] <= ram_rdata[0][63:32];
+            above_mv[6] <= ram_rdata[1][31:0];
+          end
         end
         3'd3: begin
           above_right_mv[0] <= ram_rdata[0][31:0];
