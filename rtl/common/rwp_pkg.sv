@@ -28,7 +28,7 @@ package rwp_pkg;
 
   // queues and credits
   localparam int READ_CREDITS = 12;
-  localparam int FILL_POOL = 8;
+  localparam int FILL_POOL = 16;
   localparam int FILL_WAIT = 8;
   localparam int FILL_QUEUE = 16;
   localparam int PRED_CREDITS = 4;

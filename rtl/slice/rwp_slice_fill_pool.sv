@@ -23,7 +23,8 @@ module rwp_slice_fill_pool
   output logic                     busy
 );
 
-  localparam int AGE_W = $clog2(FILL_WAIT + 1);
+  localparam int WAIT_LIMIT = 4 * FILL_WAIT;
+  localparam int AGE_W = $clog2(WAIT_LIMIT + 1);
   localparam int OWED_W = $clog2(FILL_POOL + 1);
 
   logic [7:0]                invalidate_mask;
@@ -131,6 +132,8 @@ module rwp_slice_fill_pool
     end
   end
 
+  // a waited row takes its bank from the reads only when the pool is full, so the lanes would stall,
+  // or after WAIT_LIMIT cycles. a bank that the reads hold for a tile's worth of rows is usually free again by then
   always_ff @(posedge clk) begin
     for (int i = 0; i < FILL_POOL; i++) begin
       if (place[0][i] || place[1][i]) begin
@@ -146,7 +149,7 @@ module rwp_slice_fill_pool
         if (!forced[i]) begin
           age[i] <= age[i] + 1'b1;
         end
-        forced[i] <= forced[i] || (age[i] == AGE_W'(FILL_WAIT - 1));
+        forced[i] <= forced[i] || ((&valid) && (age[i] >= AGE_W'(FILL_WAIT - 1))) || (age[i] == AGE_W'(WAIT_LIMIT - 1));
       end
     end
   end

@@ -29,7 +29,8 @@ module rwp_top_engine
   output logic                        busy
 );
 
-  localparam int CONTEXTS = 3;
+  localparam int CONTEXTS = 4;
+  localparam int CONTEXT_W = $clog2(CONTEXTS);
   localparam int BEATS = 8;
   localparam int CREDIT_W = $clog2(FILL_POOL + 1);
 
@@ -46,12 +47,15 @@ module rwp_top_engine
   logic [SLICES*LANES-1:0] credit_return;
 
   logic                   even_found;
-  logic [1:0]             even_pick;
+  logic [CONTEXT_W-1:0]   even_pick;
   logic                   odd_found;
-  logic [1:0]             odd_pick;
+  logic [CONTEXT_W-1:0]   odd_pick;
   logic                   load_found;
-  logic [1:0]             load_pick;
+  logic [CONTEXT_W-1:0]   load_pick;
   logic [CONTEXTS-1:0]    finishing;
+  logic [CONTEXTS-1:0]    older [CONTEXTS];
+  logic [CONTEXTS-1:0]    even_ready;
+  logic [CONTEXTS-1:0]    odd_ready;
 
   logic                   even_valid;
   logic [3:0]             even_slot;
@@ -88,28 +92,34 @@ module rwp_top_engine
     end
   end
 
-  // lane picks
+  // lane picks, oldest tile first
   always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      even_ready[c] = !abort && context_valid[c] && (context_even[c] != 4'(BEATS)) && (available[context_slice[c]] != '0);
+    end
     even_found = 1'b0;
     even_pick = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
-      if (!abort && context_valid[c] && (context_even[c] != 4'(BEATS)) && (available[context_slice[c]] != '0)) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (even_ready[c] && !(|(even_ready & older[c]))) begin
         even_found = 1'b1;
-        even_pick = 2'(c);
+        even_pick = CONTEXT_W'(c);
       end
     end
   end
 
   always_comb begin
-    odd_found = 1'b0;
-    odd_pick = '0;
-    for (int c = CONTEXTS - 1; c >= 0; c--) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
       logic shared;
       shared = even_found && (context_slice[even_pick] == context_slice[c]);
-      if (!abort && context_valid[c] && (context_odd[c] != 4'(BEATS))
-          && (available[context_slice[c]] > (shared ? CREDIT_W'(1) : CREDIT_W'(0)))) begin
+      odd_ready[c] = !abort && context_valid[c] && (context_odd[c] != 4'(BEATS))
+                   && (available[context_slice[c]] > (shared ? CREDIT_W'(1) : CREDIT_W'(0)));
+    end
+    odd_found = 1'b0;
+    odd_pick = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (odd_ready[c] && !(|(odd_ready & older[c]))) begin
         odd_found = 1'b1;
-        odd_pick = 2'(c);
+        odd_pick = CONTEXT_W'(c);
       end
     end
   end
@@ -119,8 +129,8 @@ module rwp_top_engine
     for (int c = 0; c < CONTEXTS; c++) begin
       logic [3:0] even_next;
       logic [3:0] odd_next;
-      even_next = context_even[c] + 4'((even_found && (even_pick == 2'(c))) ? 1 : 0);
-      odd_next = context_odd[c] + 4'((odd_found && (odd_pick == 2'(c))) ? 1 : 0);
+      even_next = context_even[c] + 4'((even_found && (even_pick == CONTEXT_W'(c))) ? 1 : 0);
+      odd_next = context_odd[c] + 4'((odd_found && (odd_pick == CONTEXT_W'(c))) ? 1 : 0);
       finishing[c] = !abort && context_valid[c] && (even_next == 4'(BEATS)) && (odd_next == 4'(BEATS));
     end
     engine_release = '0;
@@ -137,7 +147,7 @@ module rwp_top_engine
     for (int c = CONTEXTS - 1; c >= 0; c--) begin
       if (!context_valid[c]) begin
         load_found = 1'b1;
-        load_pick = 2'(c);
+        load_pick = CONTEXT_W'(c);
       end
     end
   end
@@ -154,16 +164,16 @@ module rwp_top_engine
       end
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (even_found && (even_pick == 2'(c))) begin
+        if (even_found && (even_pick == CONTEXT_W'(c))) begin
           context_even[c] <= context_even[c] + 1'b1;
         end
-        if (odd_found && (odd_pick == 2'(c))) begin
+        if (odd_found && (odd_pick == CONTEXT_W'(c))) begin
           context_odd[c] <= context_odd[c] + 1'b1;
         end
         if (finishing[c]) begin
           context_valid[c] <= 1'b0;
         end
-        if (offer_take && (load_pick == 2'(c))) begin
+        if (offer_take && (load_pick == CONTEXT_W'(c))) begin
           context_valid[c] <= 1'b1;
           context_even[c] <= '0;
           context_odd[c] <= '0;
@@ -176,9 +186,26 @@ module rwp_top_engine
     end
   end
 
+  // older[c][d] is set while context d holds an earlier tile than context c
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        older[c] <= '0;
+      end
+    end else if (offer_take) begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (load_pick == CONTEXT_W'(c)) begin
+          older[c] <= ~(CONTEXTS'(1) << c);
+        end else begin
+          older[c][load_pick] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (offer_take && (load_pick == 2'(c))) begin
+      if (offer_take && (load_pick == CONTEXT_W'(c))) begin
         context_slot[c] <= offer_slot;
         context_slice[c] <= offer_slice;
         context_entry[c] <= offer_entry;
