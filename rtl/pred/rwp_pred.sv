@@ -61,57 +61,72 @@ module rwp_pred
   end
 
   // root clock gate
+  // the gate's clock leads the registers' by the tree below it, so the enable comes from free-clock registers only
   logic clk;
-  logic enable;
+  logic clock_enable;
+  logic pin_valid;
+  logic busy;
+  logic busy_hold;
   logic intake_busy;
   logic sequencer_busy;
   logic rows_busy;
   logic alloc_busy;
   logic protect_busy;
-  logic pin_busy;
   logic row_valid;
 
-  assign enable = pc_valid || (|pr_valid) || fq_credit || !rst_n || pin_busy
-                  || intake_busy || sequencer_busy || rows_busy || row_valid || alloc_busy || protect_busy;
+  assign clock_enable = !rst_n || pin_valid || busy_hold;
 
   rwp_clock_gate u_root_gate (
     .clk(core_clk),
-    .enable(enable),
+    .enable(clock_enable),
     .test_enable(scan_en),
     .gated_clk(clk)
   );
 
-  // input pin registers
+  // pin registers on the free clock, for inputs that can arrive while idle
   logic                      pc_valid_q;
   logic [63:0]               pc_data_q;
-  logic [REFS*QUOTA_W-1:0]   cfg_quota_q;
+  logic                      fq_credit_q;
   logic                      cfg_prot_valid_q;
   logic [2:0]                cfg_prot_ref_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pc_valid_q <= 1'b0;
+      fq_credit_q <= 1'b0;
+    end else begin
+      pc_valid_q <= pc_valid;
+      fq_credit_q <= fq_credit;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pc_data_q <= pc_data;
+    cfg_prot_valid_q <= cfg_prot_valid;
+    cfg_prot_ref_q <= cfg_prot_ref;
+  end
+
+  // pin registers on the gated clock
+  // slice answers come only for rows in flight, and the quota is read only while rows are sent,
+  // so the clock has been running for some cycles whenever these registers are used
+  logic [REFS*QUOTA_W-1:0]   cfg_quota_q;
   logic [SLICES-1:0]         pr_valid_q;
   logic [4*SLICES-1:0]       pr_present_q;
   logic [SLICES*BANKS-1:0]   vc_valid_q;
   logic [SLICES*BANKS-1:0]   vc_free_q;
   logic [4*SLICES*BANKS-1:0] vc_slot_q;
   logic [8*SLICES*BANKS-1:0] vc_score_q;
-  logic                      fq_credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pc_valid_q <= 1'b0;
       pr_valid_q <= '0;
-      fq_credit_q <= 1'b0;
     end else begin
-      pc_valid_q <= pc_valid;
       pr_valid_q <= pr_valid;
-      fq_credit_q <= fq_credit;
     end
   end
 
   always_ff @(posedge clk) begin
-    pc_data_q <= pc_data;
     cfg_quota_q <= cfg_quota;
-    cfg_prot_valid_q <= cfg_prot_valid;
-    cfg_prot_ref_q <= cfg_prot_ref;
     pr_present_q <= pr_present;
     vc_valid_q <= vc_valid;
     vc_free_q <= vc_free;
@@ -119,7 +134,19 @@ module rwp_pred
     vc_score_q <= vc_score;
   end
 
-  assign pin_busy = pc_valid_q || (|pr_valid_q) || fq_credit_q;
+  // captured inputs and anything in flight keep the clock running
+  assign pin_valid = pc_valid_q || fq_credit_q;
+  assign busy = intake_busy || sequencer_busy || rows_busy || row_valid || alloc_busy || protect_busy;
+
+  // busy_hold runs on the free clock so that a protect change while idle also opens the gate.
+  // a cycle late is enough, because work starts only from a pin register or a busy unit
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      busy_hold <= 1'b0;
+    end else begin
+      busy_hold <= pin_valid || busy;
+    end
+  end
 
   // candidate-stream queue
   logic        head_valid;

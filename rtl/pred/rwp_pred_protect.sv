@@ -20,7 +20,7 @@ module rwp_pred_protect (
   // sent_* copy the pin registers so that the pins drive no logic
   assign changed = {protect_valid, protect_ref} != {sent_valid, sent_ref};
   assign guard = guard_count != '0;
-  assign busy = guard;
+  assign busy = guard || changed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
