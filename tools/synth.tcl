@@ -23,7 +23,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # the root clock gate is instantiated and must stay
 set_dont_touch [get_cells u_root_gate]
 
-synthesize -effort medium
+# inner stages as hints for the equivalence check
+synthesize -effort medium -stages $::env(STAGES)
 report_results > $reports/synth_results.rpt
 report_cell_usage -flat > $reports/synth_cells.rpt
 report_checks -path_count 20 > $reports/synth_paths.rpt

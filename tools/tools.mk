@@ -6,6 +6,7 @@ EQCHECK ?= eqcheck
 # synthesis of one level: $(call synthesize,LEVEL)
 synthesize = DESIGN=$(1) \
   NETLIST=build/$(1)/synth.v \
+  STAGES=build/$(1)/stages \
   REPORTS=build/$(1)/reports \
   RTL_FILES="$(RTL_$(1))" \
   BLACKBOXES="$(BLACKBOXES_$(1))" \
@@ -49,3 +50,6 @@ abstract = DESIGN=$(1) \
 # both tools only warn where a constraint names nothing: stop the flow on it
 check_constraints = ! grep -H -E 'SDC-002|\[WARNING STA-[0-9]+\] .*(not found|does nothing)' \
   build/$(1)/logs/synth.log build/$(1)/logs/place.log
+
+# the project's own checks reach the simulator and the timer through tools/simulate and tools/timer
+export POPPY LAYPNR
