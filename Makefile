@@ -38,6 +38,15 @@ RTL_rwp_pred := $(RTL_COMMON) $(sort $(wildcard rtl/pred/*.sv))
 RTL_rwp_top := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/rwp_slice.sv rtl/pred/rwp_pred.sv
 BLACKBOXES_rwp_top := rwp_slice rwp_pred
 
+# clocks by level, and the test inputs held off in functional mode
+CLOCKS_rwp_slice := core_clk
+CLOCKS_rwp_pred := core_clk
+CLOCKS_rwp_top := core_clk noc_clk
+TEST_INPUTS_rwp_slice := scan_en
+TEST_INPUTS_rwp_pred := scan_en
+TEST_INPUTS_rwp_top := scan_en test_mode
+SCAN_OUTPUTS := scan_out
+
 SDC_rwp_slice ?= flow/constraints/rwp_slice_func.sdc
 SDC_rwp_pred ?= flow/constraints/rwp_pred_func.sdc
 SDC_rwp_top ?= flow/constraints/rwp_top_func.sdc
@@ -59,6 +68,7 @@ GDS_ALLOW_EMPTY := fake.*
 PENDING := $(wildcard signoff/pending tb/pending)
 
 include tools/tools.mk
+include tools/equiv.mk
 include model/murphi/model.mk
 
 # content sums: a stage reruns only when the content of an input changed
@@ -169,7 +179,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 .PHONY: FORCE synth synth-slice synth-pred synth-top place place-slice place-pred place-top \
   cts route route-slice route-pred route-top route-check ci-flow views clean-flow \
-  $(LEVELS:%=route-check-%)
+  $(LEVELS:%=route-check-%) equiv equiv-slice equiv-pred equiv-top
 FORCE:
 
 synth-slice: build/rwp_slice/synth.v
@@ -196,5 +206,50 @@ route-check: $(LEVELS:%=route-check-%)
 
 ci-flow: place route-check
 
+# the last netlist of each level against its rtl, after the flow
+equiv-slice:
+	@$(call equivalence,rwp_slice)
+
+equiv-pred:
+	@$(call equivalence,rwp_pred)
+
+equiv-top:
+	@$(call equivalence,rwp_top)
+
+equiv: equiv-slice equiv-pred equiv-top
+
 clean-flow:
 	rm -rf $(LEVELS:%=build/%)
+
+# the project's own checks of the targets that sign-off does not measure, on the last routed build,
+# then each check on a broken input, which it must fail
+CHECKS := slvt spares channels scan reset flat_timing power
+BAD_CASES := \
+  "targets/rwp_pred/slvt slvt.py --level rwp_pred --def tests/cases/slvt/bad.def" \
+  "targets/rwp_pred/spare_reach spares.py --level rwp_pred --def tests/cases/spares/bad.def" \
+  "targets/rwp_top/channels channels.py --def tests/cases/channels/bad.def" \
+  "scan/rwp_pred/flops scan.py --level rwp_pred --break-chain" \
+  "reset/rwp_top/stat_valid reset.py --skip-reset" \
+  "flat/rwp_top/ss_skew flat_timing.py --modes func --skew-test-ps 300" \
+  "targets/rwp_top/idle_power power.py --reuse --idle-from-load"
+
+.PHONY: checks checks-bad
+checks:
+	@mkdir -p build/checks
+	@failed=""; for check in $(CHECKS); do \
+	  python3 signoff/checks/$$check.py > build/checks/$$check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN) ' build/checks/$$check.log; tail -n 1 build/checks/$$check.log; \
+	  [ $$status -eq 0 ] || failed="$$failed $$check"; \
+	done; \
+	$(MAKE) --no-print-directory checks-bad || failed="$$failed checks-bad"; \
+	[ -z "$$failed" ] || { echo "checks failed:$$failed"; false; }
+
+checks-bad:
+	@mkdir -p build/checks/bad
+	@failed=""; for case in $(BAD_CASES); do \
+	  set -- $$case; item=$$1; shift; name=$${1%.py}; \
+	  python3 signoff/checks/"$$@" --pending /dev/null > build/checks/bad/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$item " build/checks/bad/$$name.log; then echo "fails as it should: $$item on $$*"; \
+	  else echo "FAIL  passes a broken input: $$*"; failed="$$failed $$name"; fi; \
+	done; \
+	[ -z "$$failed" ]

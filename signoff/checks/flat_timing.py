@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+from common import BUILD, LEVELS, OUT, PARTITIONS, PLATFORM, ROOT, Report, fail_on_exception
+
+SKEW_LIMIT_PS = 120.0
+SESSIONS = [("func", "ss"), ("func", "ff"), ("shift", "ss"), ("shift", "ff")]
+MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"]
+
+
+def liberty(corner):
+    folder = PLATFORM / "lib/NLDM"
+    cells = [path for vt in ("RVT", "LVT", "SLVT") for path in sorted(folder.glob(f"asap7sc7p5t_*_{vt}_{corner.upper()}_nldm_*.lib*"))]
+    return cells + [folder / f"{macro}.lib" for macro in MACROS]
+
+
+def session(mode, corner, folder, skew_ps):
+    results = folder / f"{mode}_{corner}.txt"
+    results.unlink(missing_ok=True)
+    block_spefs = [f"{instance} {BUILD / level / f'final_{corner}.spef'}" for level, instances in PARTITIONS.items() for instance in instances]
+    environment = dict(os.environ, TIMER_THREADS="2", CORNER=corner, MODE=mode, RESULTS=str(results), REPORTS=str(folder),
+                       LIB_FILES=" ".join(map(str, liberty(corner))),
+                       NETLISTS=" ".join(str(BUILD / level / "final.v") for level in LEVELS),
+                       TOP_SPEF=str(BUILD / "rwp_top" / f"final_{corner}.spef"), BLOCK_SPEFS=" ".join(block_spefs),
+                       SDC=str(ROOT / f"flow/constraints/rwp_top_{mode}.sdc"))
+    if skew_ps is not None:
+        environment["SKEW_TEST_PS"] = str(skew_ps)
+    log = folder / f"{mode}_{corner}.log"
+    status = subprocess.run([str(ROOT / "tools/timer"), str(ROOT / "signoff/checks/flat_timing.tcl"), str(log)],
+                            env=environment, timeout=1200).returncode
+    return status, results, log
+
+
+def worst(report_file):
+    text = report_file.read_text() if report_file.is_file() else ""
+    paths = []
+    for block in re.split(r"^(?=Startpoint: )", text, flags=re.M)[1:]:
+        slack = re.search(r"^\s*(-?[\d.]+)\s+slack", block, re.M)
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        if not (slack and end):
+            raise ValueError(f"cannot read a path in {report_file}")
+        paths.append((float(slack[1]), block.split()[1], end[1]))
+    if not paths and "No paths found" not in text:
+        raise ValueError(f"no path in {report_file}")
+    return min(paths) if paths else None
+
+
+def own_figures(level):
+    summary = BUILD / level / "reports/route_summary.txt"
+    figures = {}
+    if summary.is_file():
+        for line in summary.read_text().splitlines():
+            words = line.split()
+            if len(words) == 2 and words[0].endswith("_wns_ps"):
+                figures[words[0]] = float(words[1])
+    return figures
+
+
+@fail_on_exception
+def main():
+    parser = argparse.ArgumentParser(description="core clock skew and worst paths of the flat hierarchy")
+    parser.add_argument("--pending", help="default: signoff/pending")
+    parser.add_argument("--skew-test-ps", type=float, help="add this wire delay to the clock pin of one memory")
+    parser.add_argument("--modes", nargs="*", default=["func", "shift"])
+    arguments = parser.parse_args()
+    report = Report("flat", arguments.pending)
+
+    folder = OUT / ("flat_timing_test" if arguments.skew_test_ps is not None else "flat_timing")
+    folder.mkdir(parents=True, exist_ok=True)
+    missing = [str(BUILD / level / name) for level in LEVELS for name in ("final.v", "final_ss.spef", "final_ff.spef")
+               if not (BUILD / level / name).is_file()]
+    if missing:
+        report.cannot_run("inputs", f"missing {', '.join(missing)}")
+        return report.finish()
+
+    runs = [(mode, corner) for mode, corner in SESSIONS if mode in arguments.modes]
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        outcomes = dict(zip(runs, pool.map(lambda run: session(*run, folder, arguments.skew_test_ps), runs)))
+
+    for (mode, corner), (status, results, log) in outcomes.items():
+        if status or not results.is_file():
+            report.cannot_run(f"rwp_top/{mode}_{corner}", f"exit {status} (see {log})")
+            continue
+        lines = results.read_text().splitlines()
+        for kind in ("setup", "hold"):
+            if kind == "setup" and corner == "ff":
+                continue
+            found = worst(folder / f"{mode}_{corner}_{kind}.rpt")
+            if found is None:
+                report.item(f"rwp_top/{mode}/{corner}_{kind}", True, "no constrained path")
+                continue
+            slack, start, end = found
+            beside = ", ".join(f"{level} {own_figures(level).get(f'{corner}_{kind}_wns_ps', float('nan')):.1f}" for level in LEVELS)
+            text = f"{slack:.1f} ps from {start} to {end} (own routed functional figures: {beside})"
+            report.item(f"rwp_top/{mode}/{corner}_{kind}", slack >= 0, text)
+        if mode != "func":
+            continue
+        arrivals = [(float(words[1]), words[2]) for words in map(str.split, lines) if words[:1] == ["arrival"]]
+        counted = next((int(line.split()[1]) for line in lines if line.startswith("sinks ")), -1)
+        if not arrivals or counted != len(arrivals):
+            report.cannot_run(f"rwp_top/{corner}_skew", f"{len(arrivals)} arrivals of {counted} read from {results}")
+            continue
+        early, late = min(arrivals), max(arrivals)
+        spread = late[0] - early[0]
+        report.item(f"rwp_top/{corner}_skew", spread <= SKEW_LIMIT_PS,
+                    f"{spread:.1f} ps over {len(arrivals)} clock pins, {early[0]:.1f} ps at {early[1]} to {late[0]:.1f} ps at {late[1]} "
+                    f"(at most {SKEW_LIMIT_PS:g})")
+    return report.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
