@@ -104,11 +104,17 @@ def scenario_protect():
     segments = [warm_up(refs, 1, 4)]
     for sb_x in range(2, 8):
         segments.append(sliding(refs, sb_x, 0, {2: (0, 0), 3: (0, 0)}))
-    others = [0, 1, 3, 4, 5, 6]
+    others = [0, 1, 2, 4, 5, 6]
     vectors = {ref: (128 * ref, 96 * ref) for ref in others}
     segments.append([m.pkt_frame(sum(1 << ref for ref in others), [1] * m.REFS)])
     for sb_x in range(12, 28):
         segments.append(sliding(others, sb_x, 0, vectors))
+    # ref 4 alone, in six windows that give every slice more tiles than it has entries
+    crowd = [m.pkt_frame(1 << 4, [1] * m.REFS)]
+    for step in range(6):
+        crowd += repeat_superblock([4], 10, 10, 10, {4: (192 * step, 0)})
+    segments.append(crowd)
+    segments.append([m.pkt_frame(1 << 5, [1] * m.REFS)] + repeat_superblock([5], 10, 10, 10))
     return segments
 
 
@@ -153,15 +159,20 @@ def scenario_edges():
             far = (20000, 20000) if sb_x % 2 else finals[6]
             sweep.extend([m.pkt_final_mv(0, *finals[0]), m.pkt_final_mv(1, *finals[1]),
                           m.pkt_final_mv(6, *far)])
-    return [corner, bottom, unwritten, sweep]
+    # the above vector alone, kept when the repeated superblock has overwritten its column
+    above_only = [m.pkt_frame(0x01, [1] * m.REFS), m.pkt_superblock(40, 10), m.pkt_final_mv(0, 0, 0),
+                  m.pkt_superblock(40, 11), m.pkt_final_mv(0, -8000, 0)]
+    above_only += [m.pkt_superblock(40, 11)] * 9
+    return [corner, bottom, unwritten, above_only, sweep]
 
 
 def scenario_core_reset():
-    return [warm_up([1], 1, 4), warm_up([1], 1, 4)]
+    # the second window starts at a column with tx mod 4 = 3, so slice 2 holds its third column
+    return [warm_up([1], 1, 4), warm_up([1], 1, 10, {1: (16, 0)})]
 
 
 def scenario_noc_reset():
-    return [warm_up([1], 1, 4), repeat_superblock([1], 1, 0, 4)]
+    return [warm_up([1], 1, 4), repeat_superblock([1], 1, 0, 4), repeat_superblock([1], 1, 0, 4, {1: (512, 0)})]
 
 
 def scenario_config():

@@ -1046,6 +1046,27 @@ module rwp_tb;
     end
   endfunction
 
+  function automatic void segment_keys(ref int keys[$], input int segment, input int ref_index);
+    bit seen [int];
+    for (int i = segment_first[segment]; i <= segment_last[segment]; i++) begin
+      int ordinal;
+      if (!word_ordinal.exists(i)) begin
+        continue;
+      end
+      ordinal = word_ordinal[i];
+      if (!ordinal_first.exists(ordinal)) begin
+        continue;
+      end
+      for (int t = ordinal_first[ordinal]; t <= ordinal_last[ordinal]; t++) begin
+        int key = int'(tiles_file[t][21:0]);
+        if (key_ref(key) == ref_index && !seen.exists(key)) begin
+          seen[key] = 1;
+          keys.push_back(key);
+        end
+      end
+    end
+  endfunction
+
   function automatic void allowed_keys_of(ref int keys[$], input int ref_index);
     foreach (allowed[key]) begin
       if (key_ref(key) == ref_index) begin
@@ -1289,6 +1310,25 @@ module rwp_tb;
       core_cycles(1);
     end
     wait_reads_idle();
+
+    // every port reads its own row of one slice 1 tile, so lookups wait deep in the queues while
+    // references 4 to 6, which hold nothing, are invalidated again and again
+    for (int n = 0; n < 160; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(make_read(0, 0, 16, 16 * ((n / 16) % 6) + (n + 4 * p) % 16, 1));
+      end
+    end
+    core_cycles(20);
+    for (int n = 0; n < 40; n++) begin
+      stream_push(pkt_invalidate(7'h70));
+      core_cycles(6);
+    end
+    wait_reads_idle();
+    wait_stream_sent();
+    core_cycles(100);
+    if (status_queue.size() != 0) begin
+      fail($sformatf("%0d INV_DONE packets missing", status_queue.size()));
+    end
     check_counters(1);
   endtask
 
@@ -1510,18 +1550,19 @@ module rwp_tb;
     int protected_keys [$];
     int per_slice [SLICES];
     int mark;
+    longint done_cycle;
     program_bases(0);
     set_quota(2, 1);
     set_quota(3, 1);
-    cfg_write(REG_PROTECT, 32'hA);
-    expect_register(REG_PROTECT, 32'hA);
+    cfg_write(REG_PROTECT, 32'hB);
+    expect_register(REG_PROTECT, 32'hB);
     send_segment_paced(0);
     wait_quiet(300);
-    allowed_keys_of(keys, 2);
-    probe_slices(keys, per_slice, 1, "protected ref 2");
+    allowed_keys_of(keys, 3);
+    probe_slices(keys, per_slice, 1, "protected ref 3");
     for (int s = 0; s < SLICES; s++) begin
       if (per_slice[s] != BANKS) begin
-        fail($sformatf("slice %0d holds %0d tiles of ref 2 at quota 1, expected %0d", s, per_slice[s], BANKS));
+        fail($sformatf("slice %0d holds %0d tiles of ref 3 at quota 1, expected %0d", s, per_slice[s], BANKS));
       end
     end
     foreach (keys[i]) begin
@@ -1530,31 +1571,31 @@ module rwp_tb;
       end
     end
     keys.delete();
-    allowed_keys_of(keys, 3);
-    probe_slices(keys, per_slice, 0, "ref 3");
+    allowed_keys_of(keys, 2);
+    probe_slices(keys, per_slice, 0, "ref 2");
 
     mark = ar_keys.size();
     for (int segment = 1; segment <= 6; segment++) begin
       send_segment(segment);
       wait_quiet(250);
     end
-    if (ars_of_ref_since(2, mark) != 0) begin
-      fail($sformatf("%0d fills of the protected ref 2 replaced its own tiles", ars_of_ref_since(2, mark)));
+    if (ars_of_ref_since(3, mark) != 0) begin
+      fail($sformatf("%0d fills of the protected ref 3 replaced its own tiles", ars_of_ref_since(3, mark)));
     end
-    if (ars_of_ref_since(3, mark) == 0) begin
-      fail("ref 3 at its quota stopped fetching while the window slid");
+    if (ars_of_ref_since(2, mark) == 0) begin
+      fail("ref 2 at its quota stopped fetching while the window slid");
     end
     probe_slices(protected_keys, per_slice, 1, "protected tiles after sliding");
     keys.delete();
-    allowed_keys_of(keys, 3);
-    probe_slices(keys, per_slice, 0, "ref 3 after sliding");
+    allowed_keys_of(keys, 2);
+    probe_slices(keys, per_slice, 0, "ref 2 after sliding");
     for (int s = 0; s < SLICES; s++) begin
       if (per_slice[s] != BANKS) begin
-        fail($sformatf("slice %0d holds %0d tiles of ref 3 after sliding, expected %0d", s, per_slice[s], BANKS));
+        fail($sformatf("slice %0d holds %0d tiles of ref 2 after sliding, expected %0d", s, per_slice[s], BANKS));
       end
     end
 
-    // the directory fills with other references, whose decayed tiles tie with ref 2 at score 0
+    // the directory fills with other references, whose decayed tiles tie with ref 3 at score 0
     mark = ar_keys.size();
     send_segment(7);
     for (int segment = 8; segment <= 23; segment++) begin
@@ -1566,6 +1607,29 @@ module rwp_tb;
     end
     probe_slices(protected_keys, per_slice, 1, "protected tiles in a full directory");
     check_counters(1);
+
+    // ref 4, protected at its full quota, takes every entry, and then no victim is left for ref 5
+    invalidate(7'h7F, done_cycle);
+    wait_quiet(100);
+    cfg_write(REG_PROTECT, 32'hC);
+    send_segment_paced(24, 40);
+    wait_quiet(200);
+    keys.delete();
+    segment_keys(keys, 24, 4);
+    probe_slices(keys, per_slice, 1, "ref 4 in the whole directory");
+    for (int s = 0; s < SLICES; s++) begin
+      if (per_slice[s] != ENTRIES) begin
+        fail($sformatf("slice %0d holds %0d tiles of the protected ref 4, expected %0d", s, per_slice[s], ENTRIES));
+      end
+    end
+    mark = ar_keys.size();
+    send_segment_paced(25, 40);
+    wait_quiet(200);
+    if (ars_of_ref_since(5, mark) != 0) begin
+      fail($sformatf("%0d fills of ref 5 evicted tiles of the protected ref 4", ars_of_ref_since(5, mark)));
+    end
+    probe_slices(keys, per_slice, 1, "protected ref 4 after ref 5");
+    check_counters(1);
   endtask
 
   task automatic run_edges();
@@ -1574,7 +1638,7 @@ module rwp_tb;
     int corner;
     int mark;
     program_bases(0);
-    for (int segment = 0; segment < 3; segment++) begin
+    for (int segment = 0; segment < 4; segment++) begin
       int mark = ar_keys.size();
       send_segment_paced(segment);
       wait_quiet(300);
@@ -1583,6 +1647,11 @@ module rwp_tb;
         keys.push_back(ar_keys[i]);
       end
       probe_slices(keys, per_slice, 1, $sformatf("edges segment %0d", segment));
+      if (segment == 3) begin
+        keys.delete();
+        segment_keys(keys, 3, 0);
+        expect_fetched(keys, "window of the kept above vector");
+      end
     end
 
     // rows at and beyond the frame edges
@@ -1611,13 +1680,13 @@ module rwp_tb;
 
     // projections over every collocated distance; the directory overflows, so hits are not required
     mark = ar_keys.size();
-    send_segment(3);
+    send_segment(4);
     wait_quiet(300);
     keys.delete();
     for (int i = mark; i < ar_keys.size(); i++) begin
       keys.push_back(ar_keys[i]);
     end
-    probe_slices(keys, per_slice, 0, "edges segment 3");
+    probe_slices(keys, per_slice, 0, "edges segment 4");
     check_counters(1);
   endtask
 
@@ -1751,10 +1820,16 @@ module rwp_tb;
     core_cycles(300);
     random_reads(1, 200, 0, 2, 9, 0, 5, 5, 3);
     core_cycles(60);
+
+    // the reset lands while footprint rows of the repeated window still find missing tiles
+    send_segment(0);
+    wait_stream_sent();
+    core_cycles(12);
     if (axi_idle()) begin
       fail("no fill in flight at the core reset");
     end
     core_reset(12);
+    mark = ar_keys.size();
 
     // the first cycle after reset already presents requests
     for (int p = 0; p < PORTS; p++) begin
@@ -1767,6 +1842,10 @@ module rwp_tb;
     expect_register(REG_QUOTA + 1, 32'd16);
     expect_register(REG_BASE + 2, 32'h0);
     wait_reads_idle();
+    core_cycles(400);
+    if (ar_keys.size() != mark) begin
+      fail($sformatf("%0d fills issued after the core reset with no footprint sent", ar_keys.size() - mark));
+    end
 
     mark = ar_keys.size();
     program_bases(0);
@@ -1779,6 +1858,9 @@ module rwp_tb;
       fail("no fill after the core reset");
     end
     probe_slices(keys, per_slice, 1, "after core reset");
+    keys.delete();
+    segment_keys(keys, 1, 1);
+    expect_fetched(keys, "footprint after the core reset");
     check_counters(1, 0);
   endtask
 
@@ -1786,6 +1868,7 @@ module rwp_tb;
     int keys [$];
     int unsure [int];
     int per_slice [SLICES];
+    int mark;
     longint dropped_before;
     realtime reset_time;
     logic [31:0] data;
@@ -1837,6 +1920,25 @@ module rwp_tb;
     sticky_must_clear[STICKY_NOC_RESET] = 1;
     expect_register(REG_STATUS, 32'h0);
     sticky_must_clear = '0;
+
+    // with test_mode high the noc side follows noc_rst_n directly, and fills still run
+    test_mode = 1'b1;
+    noc_reset(4);
+    sticky_must_set[STICKY_NOC_RESET] = 1;
+    mark = ar_keys.size();
+    send_segment_paced(2);
+    wait_quiet(300);
+    keys.delete();
+    for (int i = mark; i < ar_keys.size(); i++) begin
+      keys.push_back(ar_keys[i]);
+    end
+    if (keys.size() == 0) begin
+      fail("no fill in test mode");
+    end
+    probe_slices(keys, per_slice, 1, "test mode");
+    cfg_write(REG_STATUS, 32'h8);
+    sticky_must_set = '0;
+    test_mode = 1'b0;
     check_counters(0, 0);
   endtask
 
