@@ -31,7 +31,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains after the floorplan"
+reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches them into 6 chains"
 
 # ports to the top and the slices
 [[timing.port]]

@@ -44,31 +44,50 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains after the floorplan"
+reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the top's 20 chains (chain 19 on noc_clk), and the 70 top scan ports also pass the 6 predictor and 4 x 11 slice chains"
 
-# fill requests, slot flags and resets between core_clk and noc_clk
+# fill requests cross to noc_clk through an asynchronous fifo
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fill.request_write_gray", "u_fill.release_toggle", "u_noc.request_read_gray", "u_noc.done_toggle", "u_noc.slot_failed", "u_noc.idle", "u_core_reset.stage2", "u_noc_reset.stage2"]
-reason = "Gray-coded request fifo pointers, the toggle flags of each reorder slot, the no-reads-in-flight flag and each domain's synchronized reset cross through a two-flop rwp_sync in the receiving domain"
+from = ["u_fill.request_write_gray", "u_noc.request_read_gray"]
+reason = "Gray-coded write and read pointers of the request fifo, each sampled by a two-flop rwp_sync in the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fill.storage"]
 reason = "the request fifo's words are read on noc_clk only behind the synchronized write pointer, so they are stable when sampled"
 
+# reorder slot flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc.done_toggle", "u_noc.slot_failed", "u_noc.idle", "u_fill.release_toggle"]
+reason = "completion and release toggles of each reorder slot, its failed flag and the no-reads-in-flight flag cross through a two-flop rwp_sync in the receiving domain"
+
+# scan data into the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_pred.scan_in", "u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_en is low in the functional mode, so the partitions' scan inputs reach only the idle leg of their first scan flop's mux, and the functional constraints cut their setup"
+
 # resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_noc_reset.stage2"]
+reason = "each domain's synchronized reset reaches the other domain through the AO22x1 bypass cell, which passes the synchronizer's last stage while test_mode is low, and a two-flop rwp_sync there"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "noc_rst_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in its own domain"
+reason = "each reset asserts asynchronously on the two flops of its rwp_reset_sync and is released through them, and the INVx1 and AO22x1 bypass cells block the pin while test_mode is low"
 
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "noc_rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the tester drives each reset as a timed input"
+reason = "in test mode the AO22x1 bypass cells drive each reset straight from its pin, and the tester drives it as a timed input"
 
 [power]
 workload = "test=workload"

@@ -44,3 +44,8 @@ set_input_delay {*}$core -max 250 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 250 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# scan_en is held low in this mode, so scan data is never captured through the scan muxes and
+# the chains are timed in the shift mode. Only setup is cut, so the ports keep their hold check.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

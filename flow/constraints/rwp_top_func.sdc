@@ -74,6 +74,12 @@ set_input_delay {*}$noc -min 0 [get_ports "scan_in\[$noc_chain\]"]
 set_output_delay {*}$noc -max 300 [get_ports "scan_out\[$noc_chain\]"]
 set_output_delay {*}$noc -min 0 [get_ports "scan_out\[$noc_chain\]"]
 
+# scan_en is held low in this mode, at the top and in the partitions, so scan data is never
+# captured through the scan muxes and the chains are timed in the shift mode. Only setup is cut,
+# so the ports keep their hold check.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # resets assert asynchronously and are released through a synchronizer in their own domain,
 # so only a bound on the wire to the synchronizers is kept
 set_max_delay -ignore_clock_latency 833.3 -from [get_ports core_rst_n]
