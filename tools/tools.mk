@@ -21,14 +21,15 @@ synthesize = DESIGN=$(1) \
 # the clock tree builder's own options: a bound on skew, which it otherwise spends on timing
 CTS_ARGS ?= -max_skew 30
 
-# one layout stage of one level: $(call layout,STAGE,LEVEL); the clock tree and routing
-# stages also read the fast corner for hold
+# one layout stage of one level: $(call layout,STAGE,LEVEL); the clock tree, routing and
+# repair stages also read the fast corner for hold
 layout = DESIGN=$(2) \
   BUILD_DIR=build/$(2) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   LIB_FILES="$(LIBS_ss) $(MACRO_LIBS_ss) $(BLOCK_LIBS_$(2))" \
-  $(if $(filter cts route,$(1)),FAST_LIB_FILES="$(LIBS_ff) $(MACRO_LIBS_ff) $(BLOCK_FAST_LIBS_$(2))") \
+  $(if $(filter cts route eco,$(1)),FAST_LIB_FILES="$(LIBS_ff) $(MACRO_LIBS_ff) $(BLOCK_FAST_LIBS_$(2))") \
   CTS_ARGS="$(CTS_ARGS)" \
+  LAYOUT_HOOKS=tools/hooks \
   MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(2))" \
   SDC=$(SDC_$(2)) \
   $(LAYPNR) -exit -no_splash -threads $(THREADS) \
