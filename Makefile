@@ -116,9 +116,13 @@ build/$(1)/cts.odb: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) \
 	@echo "clock tree of $(1)"
 	@$$(call layout,cts,$(1))
 
-build/$(1)/final.odb: $(call sums,$(1),build/$(1)/cts.odb $(SDC_$(1)) flow/route.tcl)
+build/$(1)/routed.odb: $(call sums,$(1),build/$(1)/cts.odb $(SDC_$(1)) flow/route.tcl)
 	@echo "routing of $(1)"
 	@$$(call layout,route,$(1))
+
+build/$(1)/final.odb: $(call sums,$(1),build/$(1)/routed.odb $(SDC_$(1)) flow/eco.tcl)
+	@echo "routed repair of $(1)"
+	@$$(call layout,eco,$(1))
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final_ss.spef build/$(1)/final_tt.spef build/$(1)/final_ff.spef: build/$(1)/final.odb ;
 

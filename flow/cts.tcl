@@ -5,6 +5,7 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 source $flow/$design/place.tcl
 source $flow/$design/cts.tcl
+step_hook repair
 
 set block [ord::get_db_block]
 set reports $build/reports

@@ -15,6 +15,11 @@ top_spine_congestion rwp_top   global route   -349.5   -2,474.2  6.1      323,07
 first_routes         rwp_slice GDS            -226.9   -339.1    5.9      0         0     10,473    d91ec43
 first_routes         rwp_pred  GDS            -123.8   -123.8    6.0      0         0     3,647     d91ec43
 first_routes         rwp_top   GDS            -324.1   -46,703.7 -1.8     3,797     0     15,166    d91ec43
+routed_repair        rwp_slice GDS            -29.9    -456.7    -6.9     0         0     12,115    6989c04
+routed_repair        rwp_slice GDS            -6.4     -18.2     2.0      0         0     12,304    6989c04
+routed_repair        rwp_pred  GDS            26.0     0.0       8.1      0         0     3,700     6989c04
+top_route_shorts     rwp_top   detailed route n/a      n/a       n/a      5,486     73    n/a       6989c04
+top_route_shorts     rwp_top   GDS            -56.8    -4,656.3  8.9      8,228     0     15,364    6989c04
 ==================== ========= ============== ======== ========= ======== ========= ===== ========= =======
 
 The top's spine was 47.52 um in the first two runs and 84.24 um after.
@@ -22,3 +27,8 @@ The global route of the top in ``top_spine_congestion`` failed, so its
 slack is that after the clock tree. The records of the enable of the root
 clock gate (``root_gate_enable``) explain the worst path of every level.
 The flow's own changes were not yet committed at the time of the runs.
+
+In ``routed_repair`` the first slice row is the committed flow and the
+second adds the repair stage on extracted parasitics. The first top row
+of ``top_route_shorts`` stopped at extraction. Overflow there counts the
+gcell edges over the adjusted capacity, all with free tracks.
