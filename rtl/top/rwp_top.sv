@@ -76,6 +76,9 @@ module rwp_top
   logic                          noc_rst_sync_n;
   logic                          core_gated_clk;
   logic                          root_enable;
+  logic                          pin_valid;
+  logic                          busy;
+  logic                          busy_hold;
 
   logic [SLICES-1:0]                   read0_lk_valid;
   logic [SLICES*TAG_W-1:0]             read0_lk_tag;
@@ -85,6 +88,7 @@ module rwp_top
   logic [SLICES-1:0]                   read0_rs_hit;
   logic [SLICES*SEQ_W-1:0]             read0_rs_seq;
   logic [SLICES*ROW_W-1:0]             read0_rs_data;
+  logic                                read0_pin_valid;
   logic                                read0_busy;
   logic [SLICES-1:0]                   read1_lk_valid;
   logic [SLICES*TAG_W-1:0]             read1_lk_tag;
@@ -94,6 +98,7 @@ module rwp_top
   logic [SLICES-1:0]                   read1_rs_hit;
   logic [SLICES*SEQ_W-1:0]             read1_rs_seq;
   logic [SLICES*ROW_W-1:0]             read1_rs_data;
+  logic                                read1_pin_valid;
   logic                                read1_busy;
   logic [SLICES-1:0]                   read2_lk_valid;
   logic [SLICES*TAG_W-1:0]             read2_lk_tag;
@@ -103,6 +108,7 @@ module rwp_top
   logic [SLICES-1:0]                   read2_rs_hit;
   logic [SLICES*SEQ_W-1:0]             read2_rs_seq;
   logic [SLICES*ROW_W-1:0]             read2_rs_data;
+  logic                                read2_pin_valid;
   logic                                read2_busy;
   logic [SLICES-1:0]                   read3_lk_valid;
   logic [SLICES*TAG_W-1:0]             read3_lk_tag;
@@ -112,6 +118,7 @@ module rwp_top
   logic [SLICES-1:0]                   read3_rs_hit;
   logic [SLICES*SEQ_W-1:0]             read3_rs_seq;
   logic [SLICES*ROW_W-1:0]             read3_rs_data;
+  logic                                read3_pin_valid;
   logic                                read3_busy;
   logic [PORTS-1:0]                    slice0_lk_valid;
   logic [PORTS*TAG_W-1:0]              slice0_lk_tag;
@@ -261,9 +268,10 @@ module rwp_top
   logic                                noc_reset_seen;
   logic [PORTS-1:0]                    read_hit;
   logic [PORTS-1:0]                    read_miss;
+  logic                                fill_pin_valid;
   logic                                fill_busy;
-  logic                                fill_wake;
   logic                                engine_busy;
+  logic                                config_pin_valid;
   logic                                config_busy;
 
   // resets
@@ -281,12 +289,23 @@ module rwp_top
     .rst_out_n(noc_rst_sync_n)
   );
 
-  // root clock gate, enabled from registers only. the gate's clock runs ahead of the whole
-  // tree, so an input port cannot reach it in time. inputs that can arrive while the top is
-  // idle have their pin registers on the free clock
-  assign root_enable = !core_rst_sync_n
-                     | read0_busy | read1_busy | read2_busy | read3_busy
-                     | fill_busy | fill_wake | engine_busy | config_busy;
+  // root clock gate
+  // the gate's clock leads the registers by the whole tree below it, so the enable comes from
+  // free-clock registers only. busy may arrive a cycle late, because new work starts only from
+  // a pin register, which enables the gate itself
+  assign pin_valid = read0_pin_valid | read1_pin_valid | read2_pin_valid | read3_pin_valid
+                   | fill_pin_valid | config_pin_valid;
+  assign busy = read0_busy | read1_busy | read2_busy | read3_busy
+              | fill_busy | engine_busy | config_busy;
+  assign root_enable = !core_rst_sync_n | pin_valid | busy_hold;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      busy_hold <= 1'b0;
+    end else begin
+      busy_hold <= pin_valid | busy;
+    end
+  end
 
   rwp_clock_gate u_root_gate (
     .clk(core_clk),
@@ -319,6 +338,7 @@ module rwp_top
     .rs_hit(read0_rs_hit),
     .rs_seq(read0_rs_seq),
     .rs_data(read0_rs_data),
+    .pin_valid(read0_pin_valid),
     .busy(read0_busy)
   );
 
@@ -343,6 +363,7 @@ module rwp_top
     .rs_hit(read1_rs_hit),
     .rs_seq(read1_rs_seq),
     .rs_data(read1_rs_data),
+    .pin_valid(read1_pin_valid),
     .busy(read1_busy)
   );
 
@@ -367,6 +388,7 @@ module rwp_top
     .rs_hit(read2_rs_hit),
     .rs_seq(read2_rs_seq),
     .rs_data(read2_rs_data),
+    .pin_valid(read2_pin_valid),
     .busy(read2_busy)
   );
 
@@ -391,6 +413,7 @@ module rwp_top
     .rs_hit(read3_rs_hit),
     .rs_seq(read3_rs_seq),
     .rs_data(read3_rs_data),
+    .pin_valid(read3_pin_valid),
     .busy(read3_busy)
   );
 
@@ -721,8 +744,8 @@ module rwp_top
     .fill_error(fill_error),
     .axi_error(axi_error),
     .noc_reset_seen(noc_reset_seen),
-    .busy(fill_busy),
-    .wake(fill_wake)
+    .pin_valid(fill_pin_valid),
+    .busy(fill_busy)
   );
 
   rwp_top_engine u_engine (
@@ -858,6 +881,7 @@ module rwp_top
     .fill_done(fill_done),
     .read_hit(read_hit),
     .read_miss(read_miss),
+    .pin_valid(config_pin_valid),
     .busy(config_busy)
   );
 endmodule

@@ -32,6 +32,7 @@ module rwp_top_config
   input  logic [PORTS-1:0]            read_hit,
   input  logic [PORTS-1:0]            read_miss,
 
+  output logic                        pin_valid,
   output logic                        busy
 );
 
@@ -381,6 +382,7 @@ module rwp_top_config
     end
   end
 
+  assign pin_valid = in_valid | (|fill_done_in);
   assign busy = in_valid | !input_empty | !status_empty | stat_valid | pc_valid | inv_valid | pc_credit_in | read_pending
               | (inv_wait != '0) | (pred_credits != CREDIT_W'(PRED_CREDITS))
               | (|fill_done_in) | (|read_hit_in) | (|read_miss_in);

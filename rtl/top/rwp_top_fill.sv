@@ -46,8 +46,8 @@ module rwp_top_fill
   output logic                                 axi_error,
   output logic                                 noc_reset_seen,
 
-  output logic                                 busy,
-  output logic                                 wake
+  output logic                                 pin_valid,
+  output logic                                 busy
 );
 
   localparam int PTR_W = $clog2(REQUEST_DEPTH);
@@ -194,15 +194,23 @@ module rwp_top_fill
   assign noc_lost = !noc_alive;
   assign engine_abort = noc_lost;
 
+  // noc_alive_last runs on the free clock and a change of noc_alive enables the gate itself,
+  // so the edge that sees a noc reset comes as early as before
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      noc_alive_last <= 1'b0;
+    end else begin
+      noc_alive_last <= noc_alive;
+    end
+  end
+
   // no new fill after either reset until the noc side has no read in flight. after a noc reset
   // new fills also wait until every slot held at the reset has retired
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= 1'b1;
-      noc_alive_last <= 1'b0;
       noc_reset_seen <= 1'b0;
     end else begin
-      noc_alive_last <= noc_alive;
       noc_reset_seen <= noc_alive_last && !noc_alive;
       if (noc_lost) begin
         hold <= 1'b1;
@@ -448,8 +456,12 @@ module rwp_top_fill
     end
   end
 
+  assign pin_valid = in_valid | (noc_alive ^ noc_alive_last);
+
+  // a completion for a busy slot finds the gate open already. done_last of a free slot
+  // is read only by its own update, so it may follow a cycle late
   assign busy = in_valid | !queue_empty | a_valid | b_valid | (used != '0) | (|slot_busy)
-              | fq_credit | (|retire_valid) | (|fr_valid) | fill_issued | fill_error | axi_error | noc_reset_seen;
-  assign wake = (|(done_sync ^ done_last)) | (noc_alive ^ noc_alive_last);
+              | fq_credit | (|retire_valid) | (|fr_valid) | fill_issued | fill_error | axi_error | noc_reset_seen
+              | (|(done_sync ^ done_last));
 
 endmodule

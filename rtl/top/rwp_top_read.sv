@@ -26,6 +26,7 @@ module rwp_top_read
   input  logic [SLICES*SEQ_W-1:0]   rs_seq,
   input  logic [SLICES*ROW_W-1:0]   rs_data,
 
+  output logic                      pin_valid,
   output logic                      busy
 );
 
@@ -268,6 +269,7 @@ module rwp_top_read
     end
   end
 
+  assign pin_valid = in_valid;
   assign busy = in_valid | (in_flight != '0) | rsp_valid;
 
 endmodule
