@@ -11,6 +11,9 @@ set reports $build/reports
 file mkdir $reports
 
 set_routing_layers -signal $signal_layers
+
+# every switching port gets its own buffer, so the block's pins see one known cell
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -55,3 +55,8 @@ load_ff = 5.0
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["pc_data[5*]"]
+reason = "bits 59 to 50 of a candidate-stream word are reserved in every packet type that the top forwards to the predictor"

@@ -66,8 +66,10 @@ set_input_delay {*}$noc -min 0 [get_ports "scan_in\[$noc_chain\]"]
 set_output_delay {*}$noc -max 3000 [get_ports "scan_out\[$noc_chain\]"]
 set_output_delay {*}$noc -min 0 [get_ports "scan_out\[$noc_chain\]"]
 
-# the two clocks stay asynchronous in shift, so the crossings keep their functional bound and hold cut
-set_max_delay -ignore_clock_latency 833.3 -from [get_clocks core_clk] -to [get_clocks noc_clk]
+# the two clocks stay asynchronous in shift, so the crossings keep a bound and a hold cut;
+# the bound is one shift period because the resets and scan inputs that cross carry the
+# shift mode's 3,000 ps input delay
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks noc_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks noc_clk]
-set_max_delay -ignore_clock_latency 833.3 -from [get_clocks noc_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks noc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks noc_clk] -to [get_clocks core_clk]
