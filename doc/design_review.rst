@@ -83,14 +83,21 @@ yet run them as directed tests.
      - Four independent ports read each bank about a quarter of the time, so
        two fill lanes write 1.5 rows a cycle against the 1.6 needed. Four
        ports on four tiles of one bank stop a lane, and the 16 reorder slots
-       fill up.
+       fill up. As first built, with three tiles in the fill engine and
+       8 pool rows a slice, the workload run gave 12.1 cycles a tile and
+       3,728 read rows per 1,000 cycles. The pool credits could not cover
+       the 9-cycle credit loop, and fill rows forced into the banks that the
+       merged reads held stalled all four ports.
      - high
-     - The fill engine keeps three tiles in flight and sends two rows a cycle
-       to whichever banks are free. A fill row that has waited FILL_WAIT = 8
-       cycles takes its bank.
-     - independent run and its figures, workload run. The workload's fill
-       goal is missed as measured (12.1 cycles a tile), see the
-       specification's Throughput section.
+     - Each slice has FILL_POOL = 16 pool rows, whose credits cover the
+       credit loop at 1.8 rows a cycle. A fill row that has waited
+       FILL_WAIT = 8 cycles takes its bank only while the pool is full, or
+       after 32 cycles in any case. The fill engine works on four tiles at
+       once, and each lane takes the oldest tile that has rows left and
+       credit.
+     - workload and independent runs, run record *Sustained read and fill
+       throughput* (3,963 rows per 1,000 cycles, which meets the goal by 3,
+       and 9.8 cycles a tile)
    * - R7
      - The predictor counted a reference's entries in each bank itself. Four
        failed fills into one bank left the count at the quota with no tile
@@ -126,8 +133,9 @@ yet run them as directed tests.
      - medium
      - Halos are 2 um and the outlines are derived with them from the
        synthesized cell area.
-     - utilization check on each placed level in CI, first routes (59.0% in
-       the slice and 62.9% in the predictor after routing)
+     - utilization check on each placed level in CI, run record *Repair of
+       the partitions on extracted parasitics* (60.1% in the slice and 61.8%
+       in the predictor after routing)
    * - R11
      - The free A0 status bit is driven by a tie cell. If the router joins the
        tie to its load on M1 alone, B0 must cut M1 to drive the bit from a
@@ -199,10 +207,13 @@ yet run them as directed tests.
        both lanes. They go to one bank, where only one row can be forced a
        cycle, so the second waits longer than FILL_WAIT.
      - medium
-     - FILL_WAIT applies to the oldest row of a bank. The bound stated for
-       every row is FILL_WAIT + FILL_POOL - 1 = 15 cycles.
-     - pipeline model (15-cycle bound), case model_fill_rows_same_bank,
-       independent run
+     - The bound stated for every row counts the other forced rows of its
+       bank, which are written one a cycle. With the present fill-wait rule
+       it is 4 x FILL_WAIT + FILL_POOL - 1 = 47 cycles.
+     - pipeline model, case model_fill_rows_same_bank, independent run. The
+       model checked the earlier rule (forced after FILL_WAIT cycles, bound
+       FILL_WAIT + FILL_POOL - 1) at a pool of two rows, and the present rule
+       has not been model-checked.
    * - R19
      - Pipeline model. A lookup's compare result is registered on the edge
        at which its entry is allocated to another tile. A check of the retry
@@ -224,9 +235,10 @@ yet run them as directed tests.
      - high
      - The spine is sized for 5,000 wires at about 60 usable tracks per um
        and is 84.24 um high.
-     - run record *Top global route and the height of the spine* (2,343
-       tracks over the adjusted capacity, all within the real capacity, and
-       no detailed-route violation)
+     - run record *Top global route and the height of the spine*, and run
+       record *Top route on the pipelined fill path*, where the shorts left
+       above the hub by the first call of detailed routing were removed by
+       further calls
    * - R21
      - First clock trees of every level. The root clock gate's enable was
        formed from raw valid inputs. The gate's clock leads the registers by
@@ -235,18 +247,24 @@ yet run them as directed tests.
        -222.3 ps in the slice and -402.7 ps in the top, routed).
      - high
      - Inputs that can arrive while a level is idle are captured in pin
-       registers on the free clock, and the enable is the OR of those
-       registered valid bits and the level's busy registers.
-     - run record *Enable of the root clock gate against the port budgets*.
-       A route of every level after the change has not been run yet.
+       registers on the free clock. The enable is the OR of those registered
+       valid bits, the reset and a busy_hold register on the free clock,
+       which is loaded with the valid bits and every busy term. No gated
+       register reaches the enable.
+     - run records *Enable of the root clock gate against the port budgets*
+       and *Repair of the partitions on extracted parasitics* (the
+       partitions' enable paths met). The top, routed while its busy terms
+       still came from gated registers, missed by 56.8 ps (*Top route on the
+       pipelined fill path*), and it has not been routed with busy_hold.
    * - R22
      - First routes of the top. Fill rows ran from the fill engine at the
        east end to u_slice0 at the west end with no register between
        (-167 ps).
      - medium
      - Fill rows, retires and fill credits pass one top register stage with
-       a copy for each slice, and each slice has its own copy of the lookup registers. The
-       credit loop becomes 9 cycles, with FILL_POOL = 8 credits a slice.
-     - run record *First clock trees and routes of the three levels*,
-       workload run. A route of the top after the change has not been run
-       yet.
+       a copy for each slice, and each slice has its own copy of the lookup
+       registers. The credit loop becomes 9 cycles, which R6's 16 credits a
+       slice cover.
+     - run records *First clock trees and routes of the three levels* and
+       *Top route on the pipelined fill path*, whose remaining misses are
+       the root clock gate's enable and the read outputs, workload run

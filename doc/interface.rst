@@ -222,6 +222,8 @@ Edges and timing budgets
 Inputs are given as the arrival after the clock edge and outputs as the time
 they must leave before the next edge, both from the mean clock arrival at the
 port registers. Port drivers are BUFx4_ASAP7_75t_R and port loads 5 fF.
+Inside the block each switching input and output port has a buffer of its
+own between the pin and the logic.
 
 .. list-table::
    :header-rows: 1
@@ -610,10 +612,11 @@ Where requests meet
    * - Invalidation in the cycle in which the last row of a fill is counted
      - The entry becomes INVALID and FILLS_DONE does not count it.
    * - Fill row and reads of its bank
-     - Reads go first. The oldest row of a bank that has waited 8 cycles
-       (FILL_WAIT) takes the bank, and the read it displaces waits one cycle,
-       so that port's response and later ones are late by one cycle. Every
-       row is written within 15 cycles of reaching the slice.
+     - Reads go first. A row that has waited 8 cycles (FILL_WAIT) while the
+       slice's 16-row pool is full, or 32 cycles in any case, takes the bank.
+       The read it displaces waits one cycle, so that port's response and
+       later ones are late by one cycle. Every row is written within
+       47 cycles of reaching the slice's pool.
    * - Two fill rows for one bank in one cycle
      - One is written and the other waits.
    * - CFG_WRITE followed by CFG_READ of the same register

@@ -39,19 +39,19 @@ are partitions placed inside the top.
      - Tile columns with tx mod 4 = slice index, directory, scores, banks
      - 4 (u_slice0 to u_slice3)
      - 65,000
-     - 68,220
+     - 76,232
      - 7 x fakeram_256x128
    * - rwp_pred
      - Candidates, footprints, victim choice, quotas
      - 1 (u_pred)
      - 45,000
-     - 15,903
+     - 20,169
      - 2 x fakeram_256x64
    * - rwp_top
      - Read ports, row aligners, fill path, AXI master, configuration, status
      - 1
      - 30,000 of its own
-     - 63,777 of its own
+     - 68,373 of its own
      - 4 x fakeregfile_128x64
 
 The sizing parameter is BANKS, the number of banks in each slice, with 16
@@ -59,7 +59,9 @@ directory entries per bank. It is accepted from 4 to 9 and was set to the
 value whose slice synthesis came nearest 65,000 cells. Trial syntheses gave
 60,392, 68,220 and 77,017 cells at 6, 7 and 8 banks, so BANKS = 7. A slice
 therefore holds 112 entries, and the block holds 448 tiles in 28 banks and
-34 macros in all. The predictor and the top have no sizing parameter. Most of
+34 macros in all. The fill pool was later doubled to 16 rows to meet the fill
+rate (see Throughput), which brings the slice to 76,232 cells, and BANKS was
+kept at 7. The synthesized counts above are those of the last build. The predictor and the top have no sizing parameter. Most of
 the top's own cells are the assembly buffers of the four read ports.
 
 Constants named in capitals (BANKS, ENTRY_W, FILL_WAIT and so on) are those of
@@ -422,44 +424,44 @@ Bank arbitration and the fill-wait bound
 Each bank is a single-port SRAM that does one read or one write a cycle.
 Lookups of one word in one cycle are merged into one read. Otherwise a bank
 serves one lookup port a cycle in round-robin order, and the losers retry
-from their queues. Fill rows wait in a pool of FILL_POOL = 8 rows in each
+from their queues. Fill rows wait in a pool of FILL_POOL = 16 rows in each
 slice and are written in cycles when their bank has no read. Rows of a
 cancelled entry are dropped without a bank cycle.
 
-A row that has waited FILL_WAIT = 8 cycles is forced, and the oldest forced
-row of a bank takes the bank in the next cycle. The read that it displaces
-waits one cycle and counts as a bank conflict. Only one row of a bank can be
-forced in a cycle, and two rows of one tile can reach the pool in the same
-cycle on both lanes, so FILL_WAIT bounds the wait of the oldest row of a bank
-only. Every row is written within FILL_WAIT + FILL_POOL - 1 = 15 cycles of
-entering the pool.
+A row that has waited FILL_WAIT = 8 cycles is forced while the pool is full,
+and any row is forced once it has waited 4 x FILL_WAIT = 32 cycles. In every
+cycle in which a bank has a forced row, the lowest-numbered forced row of
+that bank takes the bank ahead of the reads. The read that it displaces
+waits one cycle and counts as a bank conflict.
 
-The value of FILL_WAIT follows from the fill rate of one tile every 10 cycles,
-which is 16 rows in 10 cycles, or 1.6 bank writes a cycle across the 28 banks.
-A tile's 16 rows all go to one bank at one row a cycle, so each tile holds its
+The wait of every row is bounded as follows. A row is forced at most
+32 cycles after it enters the pool, and from then on it waits only for other
+forced rows of its bank, which are written one a cycle. At most
+FILL_POOL - 1 = 15 other rows stand in the pool. A row that enters later
+cannot be forced before these have been written, because its credit must
+first come back from the slice and it must then wait at least FILL_WAIT
+cycles itself. Every row is therefore written within
+4 x FILL_WAIT + FILL_POOL - 1 = 47 cycles of entering the pool.
+
+The values follow from the fill rate of one tile every 10 cycles, which is
+16 rows in 10 cycles, or 1.6 bank writes a cycle across the 28 banks. A
+tile's 16 rows all go to one bank at one row a cycle, so each tile holds its
 bank for at least 16 cycles and at least two tiles must be written at once.
-The fill engine keeps three tiles in flight and sends two rows a cycle.
+The fill engine works on four tiles at once and sends two rows a cycle.
 
 - With four independent ports, eight half-row reads a cycle fall on 28 banks,
   so a bank is read about 29% of the time. A fill row then finds its bank
-  free with probability 0.71 and waits about 0.4 cycles on average. A tile
-  takes about 16 / 0.71 = 22 cycles, and three tiles in flight could write
-  2.1 rows a cycle, more than the two lanes carry and more than the 1.6
-  needed. A row is forced only if its bank is read in 8 cycles running,
-  with probability 0.29^8 = 4 x 10^-5, so the bound almost never displaces a
-  read.
-- The bound must let a tile finish in a bank that is read every cycle. Such a
-  tile takes FILL_WAIT + 16 cycles, and three of them in flight must deliver a
-  tile every 10 cycles, so FILL_WAIT + 16 must not exceed 30 and FILL_WAIT
-  must not exceed 14. Once a pool of 8 rows is full, a row reaches the head
-  after about 8 cycles, so with FILL_WAIT no larger than FILL_POOL the forced
-  rows follow each other one a cycle. A larger bound would slow that to
-  8 rows per FILL_WAIT cycles.
-
-FILL_WAIT = 8 is the largest value that both limits allow. The largest value
-is taken because a longer wait lets a burst of reads on one bank end before a
-fill row is forced into it.
-
+  free with probability 0.71 and waits about 0.4 cycles on average, and rows
+  rarely reach either limit.
+- Merged reads read one word in each slice every cycle, and they stay on one
+  bank for the 16 rows of a tile before they move on. A fill row for that
+  bank waits, and while the pool has room the wait costs the lanes nothing.
+  The 32-cycle limit is longer than such a run of 16 reads, so the run
+  usually ends before the row is forced, and a tile still cannot wait forever
+  behind a bank that is read without a break.
+- When the pool is full, the lanes stop for want of credits. Forcing the
+  rows that have waited FILL_WAIT cycles then frees the pool at one row a
+  cycle in each bank, so the lanes can go on.
 
 Fill path
 =========
@@ -493,8 +495,12 @@ core_clk through rwp_sync, and the core side reads the failed flag one cycle
 after it sees the toggle. The core side returns a release toggle the same way
 when the slot has been read out or retired.
 
-The fill engine copies up to three completed slots at once and sends lane 0
-(even rows) and lane 1 (odd rows) to the slices on fw_*. Fill rows, retires
+The fill engine holds up to four completed slots at once and sends lane 0
+(even rows) and lane 1 (odd rows) to the slices on fw_*. In each cycle each
+lane takes a row of the oldest tile that still has rows of its parity to send
+and a credit for its slice. The oldest tile is then read out at close to two
+rows a cycle, so its slot is released early, and a younger tile of another
+slice still uses a lane while the oldest waits for credit. Fill rows, retires
 (fr_*) and fill credits (fw_credit) pass one register stage between the east
 end and each slice, with one copy of the stage for each slice, so that the
 wire across the die lies between two top registers. The top holds FILL_POOL
@@ -502,8 +508,8 @@ credits for each slice and spends one for each row that it sends. The slice
 returns one on fw_credit for each row that leaves its pool, written or
 dropped. A credit comes back 9 cycles after the row that spent it was sent
 (the credit loop), and it can be spent in the cycle it arrives. A slice can
-therefore take at most 8 rows in 9 cycles, and a tile needs at least
-18 cycles.
+therefore take up to 16 rows in 9 cycles, or 1.8 rows a cycle, which covers
+the fill rate of 1.6 rows a cycle even when most fills go to one slice.
 
 The slice counts the rows of each entry and makes the entry VALID when the
 sixteenth is written, or INVALID if it was cancelled, whose rows are dropped
@@ -525,23 +531,20 @@ adjacent candidates, so their reads merge, and the memory model answers after
 80 ns at one beat a cycle.
 
 Eight beats at 1 GHz take 8 ns, or 9.6 core cycles, so one fill every
-10 cycles keeps the R channel 96% busy. The plan allowed a slot about 107 ns
-from take to release, the 80 ns read latency and about 27 ns of beats,
-crossing and write-back. Sixteen slots at one fill every 8.33 ns cover 133 ns,
-so the full rate would hold up to a read latency of about 100 ns.
+10 cycles keeps the R channel 96% busy. Sixteen reorder slots at one fill
+every 8.33 ns allow a slot 133 ns from take to release. A slot spends 80 ns
+waiting for its first beat, and the rest is left for the beats, the crossing
+and the copy into the bank.
 
-Merged reads read one word in each slice every cycle, so one bank per slice
-is read every cycle and the other six are not read. Rows for the six free
-banks are written at once. A tile whose victim lies in the bank being read
-takes about FILL_WAIT + 16 = 24 cycles, and three such tiles in flight still
-deliver one tile every 8 cycles. Each of its rows, however, displaces one
-merged read, and each port that reads that word loses one cycle, which it
-keeps for as long as it stays busy. The read goal allows a loss of 40 rows per
-1,000 cycles, or about ten forced rows when all four ports share the word. No
-value of FILL_WAIT removes this cost, because a bank that is read every cycle
-has no free cycle to give.
+The read goal allows a loss of 40 rows per 1,000 cycles. A forced fill row in
+a bank that the merged reads hold displaces a read that serves all four
+ports, so each forced row costs up to four rows. The fill-wait rule (see Bank
+arbitration and the fill-wait bound) keeps forced rows few, because a row
+that finds its bank busy waits in the pool while the pool has room.
 
-Both goals are missed as measured.
+Both goals are met. The figures below are those of the run record
+*Sustained read and fill throughput*, from the simulator, and the sign-off
+bench group reports the same.
 
 .. list-table::
    :header-rows: 1
@@ -552,23 +555,24 @@ Both goals are missed as measured.
      - Measured
    * - read_rows_per_kcycle (workload)
      - at least 3,960
-     - 3,728
+     - 3,963
    * - fill_cycles_per_tile (workload)
      - at most 10.0
-     - 12.1
+     - 9.8
    * - independent_read_rows_per_kcycle
      - reported
-     - 3,924
+     - 3,953
    * - independent_fill_cycles_per_tile
      - reported
-     - 13.3
+     - 10.0
 
-The read figure loses 272 rows per 1,000 cycles. The cause is fill rows forced
-into the banks that the merged reads hold, each of which stalls all four
-ports. The fill figure is set by the reorder slots. A slot turns around in
-about 157 ns in the workload run, against about 107 ns planned, and 16 slots
-at 157 ns allow one tile every 9.8 ns, or 11.8 core cycles.
-
+The read goal is met by 3 rows per 1,000 cycles, which is a thin margin. The
+testbench runs one fixed seed, so the margin has not been tested with other
+traffic. In the workload run a slot lives 132 ns, of which 93 ns pass between
+the AR and the first beat, including 13 ns of queueing behind other reads on
+an R channel that is 90% busy. That leaves 1 ns of the 133 ns that sixteen
+slots allow at the full fill rate, so a read latency above 80 ns can lower
+the fill rate. Forced writes are 29 in 3,106 cycles.
 
 Invalidation
 ============
@@ -735,11 +739,16 @@ registers that it feeds by the insertion delay of the tree below it, about
 170 to 370 ps, so an input that arrives at its port budget cannot reach the
 gate's enable in time. Every input that can arrive while a level is idle is
 therefore captured in a pin register on the free-running clock. The enable is
-the OR of those registered valid bits and the level's busy registers, and
-never takes a raw pin. A pin register opens the gate for the next edge, so
-the latencies are those of an ungated design. The pin register of core_rst_n
-also runs on the free clock, as do, in the top, the reset synchronizers and
-the synchronizers from noc_clk. The gate's test enable is scan_en. The
+the OR of the registered valid bits, a busy_hold register and the level's
+reset, all on the free clock. busy_hold is loaded with the OR of the valid
+bits and every busy term of the level, and it keeps the gate open while work
+is in flight. No gated register and no raw pin reaches the enable, because a
+gated register is clocked later than the gate by the whole tree below it.
+busy_hold may follow its busy terms by one cycle, because new work starts
+only from a pin register, which opens the gate itself. A pin register opens
+the gate for the next edge, so the latencies are those of an ungated design.
+The pin register of core_rst_n also runs on the free clock, as do, in the
+top, the reset synchronizers and the synchronizers from noc_clk. The gate's test enable is scan_en. The
 noc_clk domain is not gated.
 
 Idle standard-cell power must stay within 15% of the full-load figure, and it
@@ -765,10 +774,9 @@ The skew across the hierarchy is at most 120 ps, shared as follows.
 Port registers of a partition sit within 30 ps of its mean clock arrival,
 which is taken from the partition's own budgets. A path between two
 partitions can see the top's 40 ps and the 20 ps mismatch, which it takes
-from its 417 ps of top wire. In the first routes the registers of all levels
-and the memories lay within about 90 ps of each other at SS, midway between
-early and late arrival. The earliest early against the latest late arrival,
-with the 5% derates, gives 186.4 ps, so the 120 ps target is not yet shown.
+from its 417 ps of top wire. Skew is measured flat over every register and
+memory clocked by core_clk in all levels, without derates, and the figures
+are given in Verification.
 
 
 Scan
@@ -785,24 +793,20 @@ and the spare flops are on them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 48 16
+   :widths: 16 24 60
 
    * - Level
      - Chains
      - Top scan ports
-     - Longest chain
    * - rwp_top
      - TOP_CHAINS = 20
      - 0 to 19, chains 0 to 18 on core_clk and chain 19 on noc_clk
-     - 794 flops
    * - rwp_pred
      - PRED_CHAINS = 6
      - 20 to 25
-     - 674 flops
    * - rwp_slice
      - SLICE_CHAINS = 11
      - 26 to 36 (u_slice0), 37 to 47, 48 to 58, 59 to 69 (u_slice3)
-     - 856 flops
 
 The top therefore has SCAN_CHAINS = 70 scan ports, and it passes each
 partition's chains straight through. The counts were set from the register
@@ -826,8 +830,9 @@ partition takes its supply on its M6 straps, which the top's M7 straps
 adds M8 and M9 straps at a 21.6 um pitch and has its supply pins on M9. The
 memories have their supply pins on M4 and connect to the M5 straps over them.
 The static IR-drop limit of 3% of the supply per rail is shared as 2% for the
-top and 1% inside a partition. No static IR analysis has been run yet, so the
-strap pitches are not yet confirmed by one.
+top and 1% inside a partition. The predictor's drop has been checked by its
+sign-off run and met its share. The slice and the top have not been checked,
+so the strap pitches are not yet confirmed there.
 
 .. list-table::
    :header-rows: 1
@@ -889,27 +894,9 @@ square grid sized for 2.4% of the cell area over the area of the rows. A kit
 is then added wherever a stretch of rows lies more than 19 um from every kit.
 In the partitions the area sets the count, and in the top the distance sets
 it, because the top's cells are spread along the spine and through the hub.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 16 30 20
-
-   * - Level
-     - Kits
-     - Share of cell area
-     - Farthest cell
-   * - rwp_slice
-     - 132
-     - 2.67% placed, 2.49% routed
-     - 15.5 um
-   * - rwp_pred
-     - 33
-     - 2.54% placed, 2.61% routed
-     - 12.6 um
-   * - rwp_top
-     - 192
-     - not yet recorded
-     - 18.5 um
+The build measured by the project's checks holds 132 kits in the slice,
+48 in the predictor and 191 in the top. Their share of the cell area and the
+farthest cell from a kit are given in Verification.
 
 B0's top change needs five flops (a 4-bit counter and the sticky bit), that
 is three kits within reach of the fill-request queue in the hub. The kits
@@ -936,7 +923,7 @@ the x axis. Partitions stand 4.32 um apart, and these plain channels hold no
 rows. The hub holds the fill-request queue, the configuration decoder, the
 status builder and the clock root, and slices 2 and 3 are moved in to meet
 it. Its width is its registers' share of the top's planned cell area at 60%
-utilization, over the slice height, and at least 21.6 um (25.92 um in the
+utilization, over the slice height, and at least 21.6 um (23.76 um in the
 last floorplan). The reorder buffer, the fill engine and all of the noc_clk
 logic sit at the east end of the spine. The four reorder-buffer RAMs stand in
 two facing pairs west of an 18 um column kept for the AXI registers.
@@ -967,8 +954,8 @@ adds 2.16 um on each side.
      - rwp_slice
      - rwp_pred
    * - synthesized cells
-     - 68,220
-     - 15,903
+     - 76,232
+     - 20,169
    * - macros
      - 7 x fakeram_256x128, 16.72 x 84.0 um
      - 2 x fakeram_256x64, 16.72 x 42.0 um
@@ -979,8 +966,11 @@ adds 2.16 um on each side.
      - set by the bank row
      - square core, or the memory pair if wider
    * - die as placed
-     - 213.84 x 151.20 um
-     - 84.24 x 84.24 um
+     - 213.84 x 162.00 um
+     - 92.88 x 92.88 um
+   * - utilization as routed
+     - 60.1%
+     - 61.8%
 
 Inside a slice the banks stand along the edge away from the pins in facing
 pairs, because all fakeram pins lie on one long edge. The west bank of a pair
@@ -994,11 +984,8 @@ and the pair channels hold rows as well. The predictor's two memories stand as
 one facing pair in the same way along its north edge.
 
 The top's core is two slice widths, the predictor's width and two channels
-wide, and two slice heights and the spine high. In the last floorplan of the
-top, made with the partition outlines of the first routes (slices
-213.84 x 149.04 um and the predictor 92.88 x 90.72 um), this gave a die of
-533.52 x 386.64 um. With the outlines above the same rule gives
-524.88 x 390.96 um.
+wide, and two slice heights and the spine high. With the outlines above this
+gives a core of 529.20 x 408.24 um and a die of 533.52 x 412.56 um.
 
 Spine
 -----
@@ -1011,9 +998,11 @@ victim candidates. The plan had estimated about 1,400 wires, because it left
 out the read responses of the east slices and the per-slice copies of the
 lookup registers. The spine is therefore sized for 5,000 wires at about
 60 usable tracks per um over the top's routing layers M2 to M7. That is
-83.3 um, or 84.24 um on the 2.16 um grid. The global route of the top then
-ended with 2,343 gcell-edge tracks over the adjusted capacity, all within the
-real capacity, and detailed routing ended with no violation.
+83.3 um, or 84.24 um on the 2.16 um grid. In the last build the global route
+of the top ended with 8,228 gcell edges over the adjusted capacity, each with
+free tracks. The densest global routes lie above the hub between slices 2
+and 3, where the first call of detailed routing left shorts that later calls
+removed (see Timing exceptions and closure).
 
 Pins
 ----
@@ -1036,7 +1025,7 @@ the hub. The counts below are taken from the port lists.
      - 213.84 um
      - 1,169
    * - rwp_pred, spine side
-     - 84.24 um
+     - 92.88 um
      - 653
    * - top west (read ports)
      - 84.24 um of spine
@@ -1057,7 +1046,7 @@ The slice's 1,169 pins are 25 clock, reset and scan pins, 2 slice_id,
 The predictor's 653 are 15 clock, reset and scan pins, 66 stream,
 39 configuration, 4 fine-pass, 45 footprint, 412 candidate, 39 allocation,
 32 fill-request and 1 credit pin. The densest edge is the predictor's, at
-about 8 pins per um of core edge against 20.8 tracks per um on M5.
+about 7.4 pins per um of core edge against 20.8 tracks per um on M5.
 
 
 Partition port budgets
@@ -1093,6 +1082,68 @@ retires and fill credits, which run from one end of the spine to every slice,
 pass a top register of their own for each slice instead. Flat timing across the
 hierarchy checks the sum.
 
+
+Timing exceptions and closure
+=============================
+
+Exceptions
+----------
+
+The constraints hold the following exceptions, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 26 32
+
+   * - Mode
+     - Paths
+     - Exception
+     - Reason
+   * - func, every level
+     - scan_en, and test_mode at the top
+     - held at 0
+     - scan shift and the reset bypass are off in functional operation
+   * - func, every level
+     - from the scan_in ports and to the scan_out ports
+     - no setup check, hold kept
+     - scan_en is held at 0, so scan data is never captured through the
+       scan muxes, and the chains are timed in the shift mode
+   * - func, top
+     - from core_rst_n and from noc_rst_n
+     - at most 833.3 ps and 1,000 ps, no hold check
+     - the resets assert asynchronously and are released through a
+       synchronizer in their own domain, so only the wire to the
+       synchronizers needs a bound
+   * - func, top
+     - between core_clk and noc_clk, both ways
+     - at most 833.3 ps without clock latency, no hold check
+     - the crossings pass the Gray-coded FIFO and rwp_sync, and the bound
+       keeps the pointer bits within one sampling edge
+   * - shift, every level
+     - scan_en, and test_mode at the top
+     - held at 1
+     - the chains shift, and the resets come straight from their pins
+   * - shift, top
+     - between core_clk and noc_clk, both ways
+     - at most 10 ns (one shift period) without clock latency, no hold
+       check
+     - the clocks stay asynchronous in shift, and the resets and scan inputs
+       that cross carry the shift mode's 3,000 ps input delay, which a bound
+       of one core period could never meet
+
+Closure
+-------
+
+Placement puts a buffer on every switching input and output port of every
+level, so that no port drives or loads the level's logic directly. Timing is
+closed on extracted parasitics. After detailed routing, a repair stage works
+on the routed database in rounds. Each round extracts the layout, repairs
+setup and then hold at SS and FF, legalizes only the new and resized cells,
+and removes and routes again the wires of every net at a changed cell. The
+stage stops when the level meets timing or after four rounds. In the routing
+stage and in each round, detailed routing is called again while violations
+remain and their count falls, up to three calls in all, because each call
+goes on from the wires that the last one left.
 
 Verification
 ============
@@ -1171,8 +1222,8 @@ cases as directed tests.
      - Resets of one clock domain
      - message
      - model_noc_reset_then_new_fill
-   * - FILL_WAIT applies to the oldest row of a bank, and every row is written
-       within 15 cycles
+   * - the bound on a fill row's wait includes the other forced rows of its
+       bank, which are written one a cycle
      - Bank arbitration and the fill-wait bound
      - pipeline
      - model_fill_rows_same_bank
@@ -1181,3 +1232,166 @@ cases as directed tests.
      - Read path
      - pipeline
      - model_lookup_at_allocation_edge
+
+The pipeline model checked the fill-wait rule that preceded the present one,
+under which every row was forced after FILL_WAIT cycles and the bound was
+FILL_WAIT + FILL_POOL - 1. It has not been run on the present rule or its
+47-cycle bound.
+
+Checks
+------
+
+CI runs on every landing:
+
+- the sign-off command's lock, design, bench and coverage groups at each
+  level, and its mutants at each level once the bench passes,
+- the flow at full size through routing and the repair stage at every level,
+  which fails on a router violation or negative slack that is not listed as
+  pending,
+- equivalence of each level's last netlist to its RTL (``make equiv``),
+- early sign-off on the placed DEF of each level,
+- the floorplan check of each placed level (utilization, halos, pin sides,
+  macro orientation, scan chains and routing layers),
+- the project's own target checks (``make checks``).
+
+The project's own checks measure the targets that the sign-off command
+leaves out. Each is also run on a broken input and must fail on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Check
+     - Levels
+     - Limit
+   * - SLVT share
+     - each level
+     - at most 35% of the cells
+   * - spare cells
+     - each level
+     - at least 2% of the cell area, every cell within 20 um of a kit
+   * - plain channels
+     - rwp_top
+     - at most 12 um wide
+   * - skew and timing across the hierarchy
+     - flat
+     - core skew at most 120 ps, no negative slack in either mode
+   * - idle power
+     - flat, TT
+     - idle standard-cell power at most 15% of that at full load
+   * - scan shift
+     - each level's final netlist
+     - every chain shifts, and the chains hold every scan flop
+   * - four-state reset
+     - rwp_top RTL
+     - no valid or ready output unknown in the 200 cycles after reset
+
+Coverage passes at every level, with at least 90% of lines and of branches.
+At every level fewer mutants are caught than the command's bars require, and
+the shortfall is listed as pending.
+
+Results so far
+--------------
+
+The design is not signed off. No level has yet had a sign-off run that
+gives SIGNOFF PASS.
+
+The predictor had a whole sign-off run on its routed layout, made before
+placement buffered every port. It passed 24 checks: lock, placement, grid,
+size, design, lvs, crossings, routing, macros, equiv, parasitics, slack,
+corners, rtl, exceptions, constrained, clocks, sdc, power (22.1 mW), bench,
+ir, coverage, gatesim and drc. It failed three:
+
+- structure, because bits 59 to 50 of the forwarded stream words are read by
+  nothing. These bits are reserved in every packet type that reaches the
+  predictor, and they are now listed as allowed unread inputs.
+- electrical, because six input ports met logic without a buffer. Every
+  switching port is now buffered.
+- record, because no figures have been recorded yet.
+
+Its mutants stay open, with 19 of 30 caught and 10 of 20 control mutants
+caught. Neither fix has been checked by a whole run yet. The slice and the
+top have not had a whole sign-off run.
+
+The routed levels stand as follows on extracted parasitics at SS, taken from
+the run records *Repair of the partitions on extracted parasitics* and *Top
+route on the pipelined fill path*. Hold is met at SS and FF at every level.
+In the top the first call of detailed routing left 73 violations with shorts
+in one build and 138 in the next, and the further calls brought them to none.
+No level has been routed since the top's busy_hold register and the port
+buffers were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Level
+     - Setup WNS
+     - Worst path
+   * - rwp_pred
+     - 26.0 ps
+     - met
+   * - rwp_slice
+     - -6.4 ps
+     - five endpoints behind lk_valid[2], whose trunk carries two hold
+       buffers from the clock tree
+   * - rwp_top
+     - -56.8 ps
+     - the root clock gate's enable from gated busy registers, routed before
+       busy_hold was added, and the read row outputs of u_read0 (-47.1 ps)
+
+The project's checks gave the figures below. All are within their limits.
+The SLVT, spare, channel, power, scan and reset figures come from the run
+record *Targets measured by the project checks*, whose levels predate the
+repair stage and were not routed against each other. The skew comes from the
+last routed build in *Top route on the pipelined fill path*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - rwp_slice
+     - rwp_pred
+     - rwp_top
+   * - SLVT cells
+     - 11.2%
+     - 5.1%
+     - 12.5%
+   * - spare cells, share of cell area
+     - 2.51%
+     - 2.60%
+     - 2.52%
+   * - farthest cell from a kit
+     - 13.9 um
+     - 10.5 um
+     - 15.5 um, and 19.8 um in the last routed build
+   * - widest plain channel
+     -
+     -
+     - 4.32 um
+   * - scan chains
+     - 11, of 856 to 864 flops
+     - 6, of 833 to 838 flops
+     - 70, with the partitions' chains
+   * - core skew across the hierarchy
+     -
+     -
+     - 100.4 ps at SS, 70.0 ps at FF
+   * - idle over full-load standard-cell power
+     -
+     -
+     - 4.9% at TT
+   * - control outputs known after reset
+     -
+     -
+     - 12 of 12, in all 200 cycles
+
+In the last routed build the flat functional setup slack is -81.1 ps, on the
+read row outputs of u_read0. That build was timed in the shift mode with a
+bound of one core period on the crossings, which the reset ports' 3,000 ps
+input delay could not meet (-3,195.7 ps). The bound is now one shift period,
+and the shift mode has not been timed flat again. Every memory has typical
+views only, so the slack, skew and power figures are estimates. Static IR
+drop has been checked only in the predictor's run, and idle power only at
+TT.
