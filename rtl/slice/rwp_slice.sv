@@ -172,14 +172,19 @@ module rwp_slice
     end
   end
 
+  // lookup and allocation fields load every cycle, because a valid bit on the
+  // load enables of their pin registers left too little of the input budget;
+  // the next stage reads them only in the cycle after their valid was captured
   always_ff @(posedge core_clk) begin
-    for (int p = 0; p < PORTS; p++) begin
-      if (lk_valid[p]) begin
-        lk_tag_q[p*TAG_W +: TAG_W] <= lk_tag[p*TAG_W +: TAG_W];
-        lk_row_q[p*4 +: 4] <= lk_row[p*4 +: 4];
-        lk_seq_q[p*SEQ_W +: SEQ_W] <= lk_seq[p*SEQ_W +: SEQ_W];
-      end
-    end
+    lk_tag_q <= lk_tag;
+    lk_row_q <= lk_row;
+    lk_seq_q <= lk_seq;
+    al_entry_q <= al_entry;
+    al_tag_q <= al_tag;
+    al_score_q <= al_score;
+  end
+
+  always_ff @(posedge core_clk) begin
     if (fp_valid) begin
       fp_ref_q <= fp_ref;
       fp_level_q <= fp_level;
@@ -190,11 +195,6 @@ module rwp_slice
       fp_quota_q <= fp_quota;
       fp_prot_valid_q <= fp_prot_valid;
       fp_prot_ref_q <= fp_prot_ref;
-    end
-    if (al_valid) begin
-      al_entry_q <= al_entry;
-      al_tag_q <= al_tag;
-      al_score_q <= al_score;
     end
     if (inv_valid) begin
       inv_refs_q <= inv_refs;

@@ -10,40 +10,45 @@ module rwp_slice_fill_done
   output logic               busy
 );
 
-  logic [BANKS-1:0]   waiting;
-  logic [3:0]         slot [BANKS];
-  logic [BANKS-1:0]   report;
+  logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] completed;
+  logic [ENTRIES-1:0] report;
   logic [ENTRY_W-1:0] entry;
 
-  // a bank completes at most once in 16 cycles, so one report a cycle keeps up
-  assign report = waiting & ~(waiting - 1'b1);
+  // completions wait per entry, because two entries of one bank can finish on
+  // nearby edges when the pool interleaves their rows
+  always_comb begin
+    completed = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (done_valid[b]) begin
+        completed[b*SLOTS + done_slot[b*4 +: 4]] = 1'b1;
+      end
+    end
+  end
+
+  assign report = pending & ~(pending - 1'b1);
 
   always_comb begin
     entry = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      entry = entry | (report[b] ? {BANK_W'(b), slot[b]} : '0);
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry = entry | (report[e] ? ENTRY_W'(e) : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      waiting <= '0;
+      pending <= '0;
       fill_done_valid <= 1'b0;
     end else begin
-      waiting <= (waiting & ~report) | done_valid;
-      fill_done_valid <= |waiting;
+      pending <= (pending & ~report) | completed;
+      fill_done_valid <= |pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (done_valid[b]) begin
-        slot[b] <= done_slot[b*4 +: 4];
-      end
-    end
     fill_done_entry <= entry;
   end
 
-  assign busy = (|waiting) || fill_done_valid;
+  assign busy = (|pending) || fill_done_valid;
 
 endmodule
