@@ -257,3 +257,15 @@ checks-bad:
 	  else echo "FAIL  passes a broken input: $$*"; failed="$$failed $$name"; fi; \
 	done; \
 	[ -z "$$failed" ]
+
+# every level from a clean checkout to GDS, then the sign-off command one level at a
+# time (partitions first, since the top's run reads their verdicts) and the project's
+# own checks; each run keeps its report under build/signoff/LEVEL
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff: route equiv
+	@for level in rwp_pred rwp_slice rwp_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff-$$level.log 2>&1; \
+	  tail -n 1 build/signoff-$$level.log; \
+	done
+	@$(MAKE) -k checks checks-bad

@@ -172,7 +172,7 @@ module rwp_slice
     end
   end
 
-  // lookup and allocation fields load every cycle, because a valid bit on the
+  // lookup, allocation and fill-row fields load every cycle, because a valid bit on the
   // load enables of their pin registers left too little of the input budget;
   // the next stage reads them only in the cycle after their valid was captured
   always_ff @(posedge core_clk) begin
@@ -182,6 +182,8 @@ module rwp_slice
     al_entry_q <= al_entry;
     al_tag_q <= al_tag;
     al_score_q <= al_score;
+    fw_entry_q <= fw_entry;
+    fw_row_q <= fw_row;
   end
 
   always_ff @(posedge core_clk) begin
@@ -198,12 +200,6 @@ module rwp_slice
     end
     if (inv_valid) begin
       inv_refs_q <= inv_refs;
-    end
-    for (int l = 0; l < LANES; l++) begin
-      if (fw_valid[l]) begin
-        fw_entry_q[l*ENTRY_W +: ENTRY_W] <= fw_entry[l*ENTRY_W +: ENTRY_W];
-        fw_row_q[l*4 +: 4] <= fw_row[l*4 +: 4];
-      end
     end
     if (fr_valid) begin
       fr_entry_q <= fr_entry;
