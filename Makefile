@@ -269,3 +269,9 @@ signoff: route equiv
 	  tail -n 1 build/signoff-$$level.log; \
 	done
 	@$(MAKE) -k checks checks-bad
+
+# the README's small picture of the routed top (committed, drawn by flow/pictures.tcl)
+.PHONY: readme-picture
+readme-picture: build/rwp_top/final.def
+	@mkdir -p doc/images
+	@RESOLUTION=0.9 IMAGE=doc/images/rwp_top.png $(call picture,rwp_top,final)

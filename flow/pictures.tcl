@@ -12,4 +12,13 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $build/$stage.def
 
-save_image -resolution 0.25 $build/$stage.png
+# um per pixel; the README's picture is drawn coarser
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+set image $build/$stage.png
+if {[info exists ::env(IMAGE)]} {
+  set image $::env(IMAGE)
+}
+save_image -resolution $resolution $image

@@ -20,6 +20,9 @@ routed_repair        rwp_slice GDS            -6.4     -18.2     2.0      0     
 routed_repair        rwp_pred  GDS            26.0     0.0       8.1      0         0     3,700     6989c04
 top_route_shorts     rwp_top   detailed route n/a      n/a       n/a      5,486     73    n/a       6989c04
 top_route_shorts     rwp_top   GDS            -56.8    -4,656.3  8.9      8,228     0     15,364    6989c04
+final_closure        rwp_slice GDS            0.5      0.0       -0.4      0         0     12,519    2aa0796
+final_closure        rwp_pred  GDS            22.0     0.0       3.4       0         0     3,700     2aa0796
+final_closure        rwp_top   GDS            0.9      0.0       9.2       n/a       0     15,469    2aa0796
 ==================== ========= ============== ======== ========= ======== ========= ===== ========= =======
 
 The top's spine was 47.52 um in the first two runs and 84.24 um after.
