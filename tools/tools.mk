@@ -27,7 +27,7 @@ layout = DESIGN=$(2) \
   BUILD_DIR=build/$(2) \
   PLATFORM_DIR=$(PLATFORM_DIR) \
   LIB_FILES="$(LIBS_ss) $(MACRO_LIBS_ss) $(BLOCK_LIBS_$(2))" \
-  $(if $(filter cts route eco,$(1)),FAST_LIB_FILES="$(LIBS_ff) $(MACRO_LIBS_ff) $(BLOCK_FAST_LIBS_$(2))") \
+  $(if $(filter cts shift_place shift route eco,$(1)),FAST_LIB_FILES="$(LIBS_ff) $(MACRO_LIBS_ff) $(BLOCK_FAST_LIBS_$(2))") \
   CTS_ARGS="$(CTS_ARGS)" \
   LAYOUT_HOOKS=tools/hooks \
   MACRO_LEFS="$(MACRO_LEFS) $(BLOCK_LEFS_$(2))" \
