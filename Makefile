@@ -116,11 +116,20 @@ build/$(1)/cts.odb: $(call sums,$(1),build/$(1)/placed.odb $(SDC_$(1)) \
 	@echo "clock tree of $(1)"
 	@$$(call layout,cts,$(1))
 
-build/$(1)/routed.odb: $(call sums,$(1),build/$(1)/cts.odb $(SDC_$(1)) flow/route.tcl)
+build/$(1)/shift.odb: $(call sums,$(1),build/$(1)/cts.odb $(SDC_$(1):_func.sdc=_shift.sdc) flow/shift_place.tcl)
+	@echo "shift-mode hold repair of $(1) before routing"
+	@$$(call layout,shift_place,$(1))
+
+build/$(1)/routed.odb: $(call sums,$(1),build/$(1)/shift.odb $(SDC_$(1)) flow/rounds.tcl flow/route.tcl)
 	@echo "routing of $(1)"
 	@$$(call layout,route,$(1))
 
-build/$(1)/final.odb: $(call sums,$(1),build/$(1)/routed.odb $(SDC_$(1)) flow/eco.tcl)
+build/$(1)/shifted.odb: $(call sums,$(1),build/$(1)/routed.odb $(SDC_$(1):_func.sdc=_shift.sdc) \
+    flow/rounds.tcl flow/shift.tcl)
+	@echo "shift-mode hold repair of $(1)"
+	@$$(call layout,shift,$(1))
+
+build/$(1)/final.odb: $(call sums,$(1),build/$(1)/shifted.odb $(SDC_$(1)) flow/rounds.tcl flow/eco.tcl)
 	@echo "routed repair of $(1)"
 	@$$(call layout,eco,$(1))
 
@@ -260,12 +269,13 @@ checks-bad:
 
 # every level from a clean checkout to GDS, then the sign-off command one level at a
 # time (partitions first, since the top's run reads their verdicts) and the project's
-# own checks; each run keeps its report under build/signoff/LEVEL
-SIGNOFF_JOBS ?= 4
+# own checks; each run keeps its report under build/signoff/LEVEL and writes its figures
+# to runs/signoff.csv
+SIGNOFF_JOBS ?= 6
 .PHONY: signoff
 signoff: route equiv
 	@for level in rwp_pred rwp_slice rwp_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff-$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/signoff-$$level.log 2>&1; \
 	  tail -n 1 build/signoff-$$level.log; \
 	done
 	@$(MAKE) -k checks checks-bad

@@ -35,11 +35,11 @@ predictor, each hardened on its own and placed as a block.
      - Macros inside
    * - rwp_top
      - the block
-     - 533.52 x 412.56 um
+     - 533.52 x 416.88 um
      - 4 x fakeregfile_128x64
    * - rwp_slice
      - u_slice0 to u_slice3, u_slice2 and u_slice3 mirrored about x
-     - 213.84 x 162.00 um
+     - 213.84 x 164.16 um
      - 7 x fakeram_256x128
    * - rwp_pred
      - u_pred

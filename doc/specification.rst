@@ -39,7 +39,7 @@ are partitions placed inside the top.
      - Tile columns with tx mod 4 = slice index, directory, scores, banks
      - 4 (u_slice0 to u_slice3)
      - 65,000
-     - 76,232
+     - 76,320
      - 7 x fakeram_256x128
    * - rwp_pred
      - Candidates, footprints, victim choice, quotas
@@ -51,7 +51,7 @@ are partitions placed inside the top.
      - Read ports, row aligners, fill path, AXI master, configuration, status
      - 1
      - 30,000 of its own
-     - 68,373 of its own
+     - 68,341 of its own
      - 4 x fakeregfile_128x64
 
 The sizing parameter is BANKS, the number of banks in each slice, with 16
@@ -60,8 +60,9 @@ value whose slice synthesis came nearest 65,000 cells. Trial syntheses gave
 60,392, 68,220 and 77,017 cells at 6, 7 and 8 banks, so BANKS = 7. A slice
 therefore holds 112 entries, and the block holds 448 tiles in 28 banks and
 34 macros in all. The fill pool was later doubled to 16 rows to meet the fill
-rate (see Throughput), which brings the slice to 76,232 cells, and BANKS was
-kept at 7. The synthesized counts above are those of the last build. The predictor and the top have no sizing parameter. Most of
+rate (see Throughput), which brings the slice to 76,320 cells, and BANKS was
+kept at 7. The synthesized counts above are those of the RTL at its freeze
+(see the README). The predictor and the top have no sizing parameter. Most of
 the top's own cells are the assembly buffers of the four read ports.
 
 Constants named in capitals (BANKS, ENTRY_W, FILL_WAIT and so on) are those of
@@ -948,29 +949,48 @@ adds 2.16 um on each side.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Quantity
      - rwp_slice
      - rwp_pred
+     - rwp_top
    * - synthesized cells
-     - 76,232
+     - 76,320
      - 20,169
+     - 68,341 of its own
+   * - synthesized cell area
+     - 19,798 um2
+     - 4,329 um2
+     - 11,796 um2
    * - macros
      - 7 x fakeram_256x128, 16.72 x 84.0 um
      - 2 x fakeram_256x64, 16.72 x 42.0 um
+     - 4 x fakeregfile_128x64, 4 slices, 1 predictor
    * - utilization target
      - 62%
      - 65%
+     - none, set by the partitions and the spine
+   * - free core area at the target
+     - 20,299 um2
+     - 5,885 um2
+     - 13,555 um2 of cells planned
    * - width
      - set by the bank row
      - square core, or the memory pair if wider
-   * - die as placed
-     - 213.84 x 162.00 um
+     - two slices, the predictor and two channels
+   * - core
+     - 209.52 x 159.84 um
+     - 88.56 x 88.56 um
+     - 529.20 x 412.56 um
+   * - die
+     - 213.84 x 164.16 um
      - 92.88 x 92.88 um
-   * - utilization as routed
-     - 60.1%
-     - 61.8%
+     - 533.52 x 416.88 um
+
+The free core areas, cores and dies are those that the floorplan step prints
+for the netlists of the RTL freeze. The utilization reached after routing is
+given in the README.
 
 Inside a slice the banks stand along the edge away from the pins in facing
 pairs, because all fakeram pins lie on one long edge. The west bank of a pair
@@ -985,7 +1005,7 @@ one facing pair in the same way along its north edge.
 
 The top's core is two slice widths, the predictor's width and two channels
 wide, and two slice heights and the spine high. With the outlines above this
-gives a core of 529.20 x 408.24 um and a die of 533.52 x 412.56 um.
+gives a core of 529.20 x 412.56 um and a die of 533.52 x 416.88 um.
 
 Spine
 -----

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
-read_db $build/routed.odb
+source $flow/rounds.tcl
+read_db $build/shifted.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -16,15 +17,6 @@ set reports $build/reports
 set_routing_layers -signal $signal_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 
-proc read_extraction {} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/eco.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/eco.spef
-  }
-}
-
 proc timing_line {} {
   format "ss setup %.1f tns %.1f hold %.1f, ff hold %.1f tns %.1f" \
     [corner_slack ss max] [corner_tns ss max] [corner_slack ss min] [corner_slack ff min] [corner_tns ff min]
@@ -36,64 +28,21 @@ set eco_rounds 4
 set eco_setup_margin 3
 set eco_hold_margin 3
 set eco_log [open $reports/eco.txt w]
+file delete $reports/eco_drc.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  read_extraction
+  extract_corners $build/eco.spef
   puts $eco_log "round $round before: [timing_line]"
   if {[corner_slack ss max] >= 0 && [corner_slack ss min] >= 0 && [corner_slack ff min] >= 0} {
     break
   }
 
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
-  repair_timing -hold -hold_margin $eco_hold_margin
-
-  # only new and resized cells move in legalization
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # wires of every net at a cell that is new, resized or moved are routed again
-  set touched [dict create]
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] == $now} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts $eco_log "round $round: $changed cells new, resized or moved, [dict size $touched] nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-  route_details $bottom_layer $top_layer $reports/eco_drc.rpt
+  lassign [routed_repair $eco_setup_margin $eco_hold_margin $reports/congestion_eco.rpt $reports/eco_drc.rpt] changed nets
+  puts $eco_log "round $round: $changed cells new, resized or moved, $nets nets routed again"
 }
 file delete $build/eco.spef
+if {[file exists $reports/eco_drc.rpt]} {
+  reroute_violations $reports/congestion_eco.rpt $reports/eco_drc.rpt
+}
 set antenna_routed [check_antennas -report_file $reports/antenna.rpt]
 if {$antenna_routed > 0} {
   repair_antennas -jumper_only

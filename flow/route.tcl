@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
-read_db $build/cts.odb
+source $flow/rounds.tcl
+read_db $build/shift.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -43,6 +44,8 @@ set antenna_global [check_antennas -report_file $reports/antenna_global.rpt]
 
 # detailed route
 route_details $bottom_layer $top_layer $reports/route_drc.rpt
+set rerouted [reroute_violations $reports/congestion_reroute.rpt $reports/route_drc.rpt]
+puts "route: $rerouted nets in violations routed again"
 set antenna_routed [check_antennas -report_file $reports/antenna.rpt]
 if {$antenna_routed > 0} {
   repair_antennas -jumper_only
