@@ -382,8 +382,8 @@ row registered at A falls on that edge too, and the allocation wins. The
 victim flags and presence of a row show the new entry only when the row is
 registered at A + 1 or later, and a row registered at A can still allocate at
 A + 8 from the old state. The predictor therefore ignores the candidates of
-that bank for the 9 cycles after an allocation (bank hold), one more than the
-loop. Because a PENDING entry counts as present, later rows see the tile as
+that bank in the 10 allocation decisions after an allocation (A + 1 to A + 10,
+bank hold), two more than the loop needs. Because a PENDING entry counts as present, later rows see the tile as
 present, and the predictor does not allocate a tile again within 16 cycles of
 allocating it (duplicate filter, from a history of the last four
 allocations).
