@@ -93,3 +93,8 @@ reason = "in test mode the AO22x1 bypass cells drive each reset straight from it
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_arcache*", "axi_arprot*"]
+reason = "every read is one eight-beat INCR burst of 32-byte beats with fixed cache and protection attributes, so these AXI fields are tied as the interface specification lists them"
