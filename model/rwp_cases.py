@@ -76,12 +76,19 @@ def scenario_axi_order():
     return [first, second]
 
 
+def corner_row(refs):
+    return [m.pkt_coloc_mv(ref, 1, 40, -88) for ref in refs] + [m.pkt_superblock(119, 0)]
+
+
 def scenario_invalidate():
     vectors = {2: (0, 0), 3: (256, 0)}
     warm = warm_up([2, 3], 1, 6, vectors)
     in_flight = repeat_superblock([2], 1, 0, 2, {2: (512, 64)})
     again = repeat_superblock([2, 3], 1, 0, 6, vectors)
-    return [warm, in_flight, again]
+    # one tile row at the top right corner, whose column 476 is the only one in slice 0. superblocks far
+    # apart put the tile of each reference in bank 0 there
+    corner = [[m.pkt_frame(0x7E, [1] * m.REFS)] + corner_row([1])] + [corner_row([ref]) for ref in range(2, 7)]
+    return [warm, in_flight, again] + corner
 
 
 def scenario_quota():
@@ -96,6 +103,11 @@ def scenario_pending_scores():
     segments = [warm_up([0], 1, 6), [m.pkt_final_mv(0, *far)]]
     for _ in range(3):
         segments.append(repeat_superblock([0], 1, 0, 1, {0: far}))
+    # at the right edge column 476 is the only one in slice 0, and its tiles of rows 0 to 6 take banks 0 to 6.
+    # the second window keeps rows 0 to 3 scored, the third rows 4 to 6, then row 7 needs a victim
+    segments.append([m.pkt_frame(0x01, [1] * m.REFS)] + repeat_superblock([0], 119, 0, 1, {0: (40, 32)}))
+    segments.append(repeat_superblock([0], 119, 0, 1, {0: (40, -40)}))
+    segments.append(repeat_superblock([0], 119, 0, 1, {0: (40, 96)}))
     return segments
 
 

@@ -272,7 +272,7 @@ module rwp_tb;
   read_expect_t port_expect [PORTS][$];
   bit port_presenting [PORTS];
   read_request_t port_current [PORTS];
-  bit exact_latency = 0;
+  logic [PORTS-1:0] exact_latency = '0;
   int probe_hit [int];
   int max_latency = 0;
 
@@ -386,7 +386,7 @@ module rwp_tb;
         expect_entry.accept_cycle = cycle;
         expect_entry.region = region_now[port_current[p].ref_index][port_current[p].level];
         expect_entry.region_alt = region_alt[port_current[p].ref_index][port_current[p].level];
-        expect_entry.exact = exact_latency;
+        expect_entry.exact = exact_latency[p];
         port_expect[p].push_back(expect_entry);
         port_presenting[p] = 0;
       end
@@ -457,6 +457,16 @@ module rwp_tb;
       int row = (i * 5) % 16;
       port_queue[i % PORTS].push_back(make_read(key_ref(key), key_level(key), 16 * key_tx(key),
                                                 16 * key_ty(key) + row, 0, 0, i));
+    end
+    wait_reads_idle();
+  endtask
+
+  // one row of every tile, each of which must hit or must miss
+  task automatic expect_tiles(input int keys[$], input bit must_hit);
+    foreach (keys[i]) begin
+      int key = keys[i];
+      port_queue[i % PORTS].push_back(make_read(key_ref(key), key_level(key), 16 * key_tx(key),
+                                                16 * key_ty(key) + (i * 3) % 16, must_hit, !must_hit));
     end
     wait_reads_idle();
   endtask
@@ -719,6 +729,8 @@ module rwp_tb;
   int axi_arready_percent = 100;
   int axi_error_refs = 0;
   int axi_errors_left = 0;
+  bit axi_hold = 0;
+  int axi_first_keys [$];
   int axi_streaming = -1;
   bit axi_beat_pending = 0;
   int axi_beat_index = -1;
@@ -738,9 +750,19 @@ module rwp_tb;
 
   function automatic int axi_pick();
     int ready [$];
+    if (axi_hold) begin
+      return -1;
+    end
     if (axi_streaming >= 0 && !axi_interleave) begin
       foreach (axi_reads[i]) begin
         if (axi_reads[i].id == axi_streaming) begin
+          return i;
+        end
+      end
+    end
+    foreach (axi_first_keys[k]) begin
+      foreach (axi_reads[i]) begin
+        if (axi_reads[i].ready_at <= $realtime && axi_reads[i].key == axi_first_keys[k]) begin
           return i;
         end
       end
@@ -1218,10 +1240,10 @@ module rwp_tb;
     expect_fetched(keys, "warm-up window");
 
     if (merged) begin
-      exact_latency = 1;
+      exact_latency = '1;
       merged_reads(0, 4, 1, 300, 1);
       wait_reads_idle();
-      exact_latency = 0;
+      exact_latency = '0;
     end
 
     load_start = cycle;
@@ -1444,6 +1466,53 @@ module rwp_tb;
     end
     probe_slices(in_flight, per_slice, 0, "ref 2 tiles in flight at the invalidation");
     check_counters(0);
+
+    // ref 1 keeps a tile in bank 0 of slice 0, and refs 2 to 6 each put a tile there that is cancelled
+    // before its beats arrive. their rows reach the pool while all ports read that bank, and a dropped row
+    // takes no bank cycle, so every read keeps its latency of 8
+    invalidate(7'h7F, done_cycle);
+    wait_quiet(100);
+    axi_out_of_order = 0;
+    axi_interleave = 0;
+    axi_latency_ns = 80;
+    axi_latency_spread_ns = 0;
+    send_segment(3);
+    wait_quiet(300);
+    mark = ar_keys.size();
+    axi_hold = 1;
+    for (int segment = 4; segment <= 8; segment++) begin
+      longint start = cycle;
+      send_segment(segment);
+      while (ar_keys.size() < mark + 3 * (segment - 3) && cycle - start < 1000) begin
+        @(posedge core_clk);
+      end
+      core_cycles(20);
+    end
+    keys.delete();
+    for (int i = mark; i < ar_keys.size(); i++) begin
+      keys.push_back(ar_keys[i]);
+    end
+    for (int ref_index = 2; ref_index < REFS; ref_index++) begin
+      axi_first_keys.push_back(tile_key(ref_index, 0, 476, 0));
+      if (!(tile_key(ref_index, 0, 476, 0) inside {keys})) begin
+        fail($sformatf("ref %0d tile (476, 0) was not fetched", ref_index));
+      end
+    end
+    invalidate(7'h7C, done_cycle);
+    exact_latency = '1;
+    for (int n = 0; n < 300; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(make_read(1, 0, 16 * 476, n % 16, 1));
+      end
+    end
+    core_cycles(30);
+    axi_hold = 0;
+    wait_reads_idle();
+    exact_latency = '0;
+    axi_first_keys.delete();
+    wait_quiet(200);
+    expect_tiles(keys, 0);
+    check_counters(0);
   endtask
 
   task automatic run_quota();
@@ -1501,6 +1570,7 @@ module rwp_tb;
     int keys [$];
     int per_slice [SLICES];
     int mark;
+    longint done_cycle;
     axi_latency_ns = 700;
     program_bases(0);
     set_quota(0, 1);
@@ -1542,6 +1612,28 @@ module rwp_tb;
         fail($sformatf("slice %0d holds %0d tiles of ref 0 after eviction, expected %0d", s, per_slice[s], BANKS));
       end
     end
+    check_counters(1);
+
+    // tiles (476, k) of ref 0 take bank k of slice 0 at quota 1. the second window scores rows 0 to 3 and
+    // the third rows 4 to 6, so row 7 of the third finds 6 in banks 0 to 3 and 10 in banks 4 to 6.
+    // rows 7 to 10 then replace rows 0 to 3 in bank order, and the tiles scored 10 stay
+    invalidate(7'h01, done_cycle);
+    wait_quiet(100);
+    for (int segment = 5; segment <= 7; segment++) begin
+      send_segment(segment);
+      wait_quiet(300);
+    end
+    keys.delete();
+    for (int ty = 4; ty <= 10; ty++) begin
+      keys.push_back(tile_key(0, 0, 476, ty));
+    end
+    expect_tiles(keys, 1);
+    keys.delete();
+    for (int ty = 0; ty <= 3; ty++) begin
+      keys.push_back(tile_key(0, 0, 476, ty));
+    end
+    keys.push_back(tile_key(0, 0, 476, 11));
+    expect_tiles(keys, 0);
     check_counters(1);
   endtask
 
