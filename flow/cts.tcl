@@ -49,9 +49,29 @@ puts "clock: [llength $memory_pins] memory clock pins held off the tree"
 
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -apply_ndr none {*}$::env(CTS_ARGS)
 
+# each memory clock pin hangs on that leaf through a buffer of its own beside the pin, because the
+# pin's 25 fF on a leaf sized for registers alone took the leaf's clock slew to 68 ps at TT
+set block [ord::get_db_block]
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 foreach entry $memory_pins {
   lassign $entry iterm register
-  $iterm connect [[$register findITerm CLK] getNet]
+  set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$register findITerm CLK] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  set memory [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set center_x [expr {([[$memory getBBox] xMin] + [[$memory getBBox] xMax]) / 2}]
+  set offset [expr {4 * $dbu}]
+  set x [expr {$pin_x < $center_x ? $pin_x - $offset : $pin_x + $offset}]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr index
 }
 
 # ports count from the mean arrival at the registers once the tree stands

@@ -2,8 +2,10 @@ source [file dirname [info script]]/setup.tcl
 source $flow/rounds.tcl
 read_db $build/routed.odb
 
-# shift hold again on extracted parasitics, for the endpoints that placement's estimate missed;
-# only misses are repaired, because each new cell now lands wherever legalization finds room
+# shift hold again on extracted parasitics, for the endpoints that placement's estimate missed.
+# Only misses are repaired, because each new cell now lands wherever legalization finds room, and
+# the margin lies just under zero because at zero the repair also pads every end that meets hold
+# narrowly (442 resized cells and 171 buffers for three misses in the slice).
 regsub {_func\.sdc$} $::env(SDC) {_shift.sdc} shift_sdc
 set ::clock_tree_built 1
 read_sdc $shift_sdc
@@ -20,7 +22,7 @@ set_routing_layers -signal $signal_layers
 
 # shift hold rounds
 set shift_rounds 2
-set shift_hold_margin 0
+set shift_hold_margin -0.1
 set summary [open $reports/shift_summary.txt w]
 for {set round 1} {$round <= $shift_rounds} {incr round} {
   extract_corners $build/shift.spef
