@@ -29,13 +29,18 @@ if {![info exists routed_setup_floor]} {
   set routed_setup_floor 0
 }
 set eco_setup_margin [expr {max(3, $routed_setup_floor + 2)}]
+
+# sign-off read an input's hold at FF 1.3 ps worse than the flow's extraction, so a round runs
+# until hold clears 2 ps
+set routed_hold_floor 2
 set eco_hold_margin 3
 set eco_log [open $reports/eco.txt w]
 file delete $reports/eco_drc.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_corners $build/eco.spef
   puts $eco_log "round $round before: [timing_line]"
-  if {[corner_slack ss max] >= $routed_setup_floor && [corner_slack ss min] >= 0 && [corner_slack ff min] >= 0} {
+  if {[corner_slack ss max] >= $routed_setup_floor && [corner_slack ss min] >= $routed_hold_floor \
+      && [corner_slack ff min] >= $routed_hold_floor} {
     break
   }
 
