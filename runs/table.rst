@@ -23,6 +23,9 @@ top_route_shorts     rwp_top   GDS            -56.8    -4,656.3  8.9      8,228 
 final_closure        rwp_slice GDS            0.5      0.0       -0.4      0         0     12,519    2aa0796
 final_closure        rwp_pred  GDS            22.0     0.0       3.4       0         0     3,700     2aa0796
 final_closure        rwp_top   GDS            0.9      0.0       9.2       n/a       0     15,469    2aa0796
+signoff_first_pass   rwp_slice GDS            2.2      0.0       0.2       0         0     12,416    5b44c19
+signoff_first_pass   rwp_pred  GDS            19.6     0.0       6.6       0         0     3,736     5b44c19
+signoff_first_pass   rwp_top   GDS            7.1      0.0       7.1       n/a       0     15,670    5b44c19
 ==================== ========= ============== ======== ========= ======== ========= ===== ========= =======
 
 The top's spine was 47.52 um in the first two runs and 84.24 um after.

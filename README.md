@@ -14,40 +14,54 @@ the top (rwp_top).
 The picture is the routed top, drawn by `make readme-picture`.
 
 The design is **not signed off**. Every level is synthesized, placed, routed
-and streamed to GDS at full size from the committed files, and the open items
-stand in `signoff/pending` with their figures.
+and streamed to GDS at full size from the committed files by `make signoff`,
+which then runs the sign-off command on each level and the project's own
+checks. Its one run from a clean checkout (commit 5b44c19, `runs/signoff_first_pass.rst`)
+gave SIGNOFF PASS for rwp_pred and SIGNOFF FAIL for rwp_slice (hold at FF,
+-1.1 ps, repaired at 071ce3f and passed again in a partial run) and rwp_top
+(clock slew at SS on 151 pins, supply drop 3.5%, and the slice's verdict).
+The open items stand in `signoff/pending` with their figures.
+
+The RTL is frozen at commit 2aa0796: every layout since then is built from
+that RTL, and a later RTL change must name its reason from a report, a review
+finding or a failing test. Each level's die and core outline is derived in
+the specification's section on outlines.
 
 ## Targets and measured results
 
-Measured on the layouts built at commit 2aa0796 (`make route`, 8 threads), with
-the project's own checks (`make checks`) and the testbench's workload run. Timing
-uses the SRAMs' typical views with a 10% derate, so every slack is an estimate.
+Measured in the `make signoff` run at commit 5b44c19 (8 threads), with the
+sign-off command, the project's own checks (`make checks`) and the
+testbench's workload run, unless a row names another run. Timing uses the
+SRAMs' typical views with a 10% derate, so every slack is an estimate.
 
 | Target | Limit | rwp_slice | rwp_pred | rwp_top | Met |
 |---|---|---|---|---|---|
-| Core clock | 1.2 GHz (833.3 ps) | setup +0.5 ps | +22.0 ps | +0.9 ps | yes at each level |
-| Hold at SS / FF | 0 ps | +6.3 / -0.4 ps | +23.2 / +3.4 ps | +27.8 / +9.2 ps | no: slice at FF (pending) |
-| Flat timing across the hierarchy | 0 ps | | | setup -59.4 ps, hold +5.8 ps (FF) | no (pending) |
-| Core skew across the hierarchy | at most 120 ps | | | 78.9 ps (SS), 51.4 ps (FF) | yes |
+| Core clock, sign-off setup | 1.2 GHz (833.3 ps) | +7.8 ps | +20.7 ps | +4.5 ps | yes at each level |
+| Sign-off hold, worst corner | 0 ps | -1.1 ps (FF); +7.5 ps at 071ce3f (partial run) | +5.8 ps | +6.5 ps | slice only after 071ce3f |
+| Flat timing across the hierarchy | 0 ps | | | setup -35.4 ps (SS), hold +6.2 ps (FF) | no (pending) |
+| Core skew across the hierarchy | at most 120 ps | | | 97.0 ps (SS), 57.3 ps (FF) | yes |
 | Read rows per 1,000 cycles (workload) | at least 3,960 | | | 3,963 | yes |
 | Core cycles per installed tile (workload) | at most 10.0 | | | 9.8 | yes |
-| SLVT cells | at most 35% | 24.4% | 5.1% | 13.1% | yes |
-| Standard-cell utilization | 62% / 65% | 59.9% | 61.8% | (top: 25.1%) | below target |
+| SLVT cells | at most 35% | 15.4% | 4.6% | 13.9% | yes |
+| Standard-cell utilization | 62% / 65% | 59.9% (2aa0796) | 61.8% (2aa0796) | (top: 25.1%) | below target |
 | Plain top channels | at most 12 um | | | 4.32 um | yes |
-| Idle over full-load standard-cell power | at most 15% | | | 5.8% (TT) | yes |
-| Spare cells | at least 2% of cell area | 2.62% | 2.59% | 2.32% | yes |
-| Farthest instance from a spare kit | 20 um | 11.0 um | 10.9 um | 16.9 um | yes |
-| Static IR drop | 1% partition, 2% top | | passed in the predictor's sign-off run | not run | partly |
+| Idle over full-load standard-cell power | at most 15% | | | 5.6% (TT) | yes |
+| Spare cells | at least 2% of cell area | 2.64% | 2.57% | 2.29% | yes |
+| Farthest instance from a spare kit | 20 um | 11.0 um | 10.8 um | 16.9 um | yes |
+| Static IR drop | 1% partition, 2% top | passed | passed | 3.52% VDD, 3.49% VSS | no: top (pending) |
+| Clock and signal slew | sign-off limits | passed | passed | 151 pins over 320 ps at SS | no: top (pending) |
 | Router violations, unrouted nets | none | 0, 0 | 0, 0 | 0, 0 | yes |
-| Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,320 | 20,169 | 68,341 | estimates |
-| Sign-off | SIGNOFF PASS | not run whole | 24 checks passed; structure, electrical, record failed; mutants open | not run whole | no |
+| Mutants caught | 85% of 30, 70% of 20 | passed | passed | 25 of 30 (83%) | no: top (pending) |
+| Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | estimates |
+| Sign-off | SIGNOFF PASS | FAIL (slack) | PASS | FAIL (electrical, ir, levels) | no |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
 (`runs/banks.rst`), so the block holds 34 SRAM macros. Utilization stays under
 62% and 65% because the outlines allow 12% for the clock tree and repair and
-the layouts grew by about 8%. Revision B0 and its layout XOR have not been made.
-The table of runs is `runs/table.rst`; each run that decided something has its
-record beside it.
+the layouts grew by about 8%. The locked limits' cell plans are about twice
+the specification's estimates. Revision B0 and its layout XOR have not been
+made. The table of runs is `runs/table.rst`; each run that decided something
+has its record beside it, and `runs/images` holds the routed levels.
 
 ## Repository
 
@@ -73,6 +87,7 @@ generated file; one command rebuilds each result from the committed files.
 |---|---|
 | `bash .ci/run` | the test command of CI: lock, design, bench and coverage at every level, mutants, the flow through routing at every level, equivalence, early sign-off, the floorplan check and the project's own target checks |
 | `make route` | every level from RTL to routed database, GDS and partition views |
+| `make signoff` | every level from a clean checkout to GDS, equivalence, the sign-off command on each level and the project's own checks |
 | `make equiv` | each level's last netlist proved equal to its RTL |
 | `make checks` | the targets that sign-off does not measure |
 | `make model` | the protocol models (outside CI) |
