@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at 65% standard-cell utilization for the routed cell area of the RTL freeze
+# (3,736 um2 of cells, two memories with 2 um halos)
+[[goal]]
+figure = "die_area_um2"
+max = 8430

@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at 62% standard-cell utilization for the routed cell area of the RTL freeze
+# (12,416 um2 of cells, seven banks with 2 um halos)
+[[goal]]
+figure = "die_area_um2"
+max = 34390

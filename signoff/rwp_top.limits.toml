@@ -75,3 +75,9 @@ min = 3960
 [[goal]]
 figure = "bench_fill_cycles_per_tile"
 max = 10.0
+
+# outline of the assembly: the partitions at their utilization outlines, the plain
+# channels and the spine of the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 217900
