@@ -254,6 +254,11 @@ checks:
 	  grep -E '^(PASS|FAIL|OPEN) ' build/checks/$$check.log; tail -n 1 build/checks/$$check.log; \
 	  [ $$status -eq 0 ] || failed="$$failed $$check"; \
 	done; \
+	for level in $(LEVELS); do \
+	  python3 signoff/checks/floorplan.py build/$$level/final.def --level $$level > build/checks/floorplan_$$level.log 2>&1 \
+	    || failed="$$failed floorplan_$$level"; \
+	  grep -E '^(PASS|FAIL|OPEN) ' build/checks/floorplan_$$level.log; \
+	done; \
 	$(MAKE) --no-print-directory checks-bad || failed="$$failed checks-bad"; \
 	[ -z "$$failed" ] || { echo "checks failed:$$failed"; false; }
 

@@ -45,7 +45,9 @@ set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
 set tap_distance 25.0
 set row_height 0.27
-set tree_and_repair 0.12
+
+# growth from the scan netlist to the routed cells, as measured on the routed partitions of the freeze
+set tree_and_repair [dict get {rwp_slice 0.118 rwp_pred 0.110 rwp_top 0.12} $design]
 set spare_share 0.02
 set planned_area [expr {($cell_area + $scan_growth) * (1 + $tree_and_repair) + $spare_share * $cell_area}]
 puts [format "plan: %.1f um2 of cells, %.1f for scan flops, %.0f%% for the clock tree and repair, %.0f%% spares: %.1f um2" \

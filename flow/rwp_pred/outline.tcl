@@ -8,21 +8,28 @@ set channel 20.0
 set grid 2.16
 set core_space $grid
 set pair_width [expr {2 * $memory_width + $channel}]
-set band_height [expr {$memory_height + $halo + $grid / 2}]
-set channel_area [expr {($channel - 2 * $halo) * ($memory_height + $halo)}]
-set blocked_area [expr {($pair_width + $halo) * $band_height - $channel_area}]
+set rows_step [expr {4 * $row_height}]
 
 set utilization 0.65
-set tap_area [expr {0.015 * $planned_area}]
+set tap_area [expr {0.010 * $planned_area}]
 set free_target [expr {($planned_area + $tap_area) / $utilization}]
 
 # a square core unless the pair is wider; a strip beside the pair must hold rows long enough for taps
-set core_width [expr {sqrt($free_target + $blocked_area)}]
+set blocked_width [expr {$pair_width + $halo - ($channel - 2 * $halo)}]
+set core_width [expr {sqrt($free_target + $blocked_width * ($memory_height + $halo))}]
 if {$core_width < $pair_width + 16.0} {
   set core_width $pair_width
 }
 set core_width [expr {ceil($core_width / $grid) * $grid}]
-set core_height [expr {ceil(($free_target + $blocked_area) / $core_width / $grid) * $grid}]
+
+# the pair band follows the memories' snap to the grid
+set core_height [expr {$memory_height + $halo}]
+foreach pass {1 2} {
+  set core_top [expr {$core_space + $core_height}]
+  set band_height [expr {$core_top - floor(($core_top - $memory_height) / $grid) * $grid + $halo}]
+  set blocked_area [expr {$blocked_width * $band_height}]
+  set core_height [expr {round(($free_target + $blocked_area) / $core_width / $rows_step) * $rows_step}]
+}
 set die_width [expr {$core_width + 2 * $core_space}]
 set die_height [expr {$core_height + 2 * $core_space}]
 

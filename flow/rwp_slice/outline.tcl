@@ -20,20 +20,26 @@ set bank_row [expr {$pair_count * $pair_width + ($pair_count - 1) * $pair_gap - 
 set grid 2.16
 set core_space $grid
 
-# bank band, with rows only in the channels
+# bank band, with rows only in the channels and beside the last bank
 set core_width [expr {ceil($bank_row / $grid) * $grid}]
-set band_height [expr {$bank_height + $halo + $grid / 2}]
-set channel_area [expr {$pair_count * ($channel - 2 * $halo) * ($bank_height + $halo)}]
-set blocked_area [expr {$band_height * $core_width - $channel_area}]
+set open_width [expr {($pair_count - $bank_count % 2) * ($channel - 2 * $halo)}]
+if {$bank_count % 2} {
+  set open_width [expr {$open_width + $core_width - $bank_row + $channel - $halo}]
+}
 
-# taps and endcaps follow the height
+# taps and endcaps follow the height, and the band follows the banks' snap to the grid
 set utilization 0.62
-set band_rows [expr {int(($bank_height + $halo) / $row_height)}]
+set rows_step [expr {4 * $row_height}]
+set core_height [expr {$bank_height + $halo}]
 set tap_area 0.0
-foreach pass {1 2} {
+foreach pass {1 2 3} {
+  set core_top [expr {$core_space + $core_height}]
+  set band_height [expr {$core_top - floor(($core_top - $bank_height) / $grid) * $grid + $halo}]
+  set blocked_area [expr {$band_height * ($core_width - $open_width)}]
+  set band_rows [expr {int($band_height / $row_height)}]
   set free_target [expr {($planned_area + $tap_area) / $utilization}]
-  set core_height [expr {ceil(($free_target + $blocked_area) / $core_width / $grid) * $grid}]
-  set rows [expr {int($core_height / $row_height)}]
+  set core_height [expr {round(($free_target + $blocked_area) / $core_width / $rows_step) * $rows_step}]
+  set rows [expr {int(round($core_height / $row_height))}]
   set endcaps [expr {2 * ($rows - $band_rows) + 2 * $band_rows * $pair_count}]
   set tap_area [expr {$tap_width * $row_height * ($endcaps + $free_target / (2 * $tap_distance * $row_height))}]
 }

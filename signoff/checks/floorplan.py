@@ -230,8 +230,10 @@ def check_utilization(report, design, masters, sites, target):
             cells += master.width * master.height
     free = ((core[2] - core[0]) * (core[3] - core[1]) - union_area(kept_out)) / units ** 2
     percent = 100.0 * cells / free if free > 0 else float("inf")
-    report.item("utilization", percent <= target["utilization_pct"],
-                f"{percent:.1f}% of {free:.0f} um2 free of macros and halos ({cells:.0f} um2 of cells, target {target['utilization_pct']:g}%)")
+    low, high = target.get("utilization_range_pct", (0.0, target["utilization_pct"]))
+    report.item("utilization", low <= percent <= high,
+                f"{percent:.1f}% of {free:.0f} um2 free of macros and halos ({cells:.0f} um2 of cells, "
+                f"target {target['utilization_pct']:g}%, held within {low:g} to {high:g}%)")
 
 
 def check_keepouts(report, design, masters, target):

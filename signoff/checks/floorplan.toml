@@ -1,7 +1,9 @@
 # floorplan and scan targets of each level
 
+# routed utilization from a point under the target to two over, since closure adds cells to a fixed outline
 [rwp_slice]
 utilization_pct = 62.0
+utilization_range_pct = [61.0, 64.0]
 halo_um = 2.0
 halo_masters = ["fakeram_*"]
 routing_layers = ["M2", "M6"]
@@ -15,6 +17,7 @@ macros = [{ instances = ["*"], pin_sides = ["W", "E"] }]
 
 [rwp_pred]
 utilization_pct = 65.0
+utilization_range_pct = [64.0, 67.0]
 halo_um = 2.0
 halo_masters = ["fakeram_*"]
 routing_layers = ["M2", "M6"]
