@@ -3,3 +3,7 @@ set place_density 0.60
 
 # the last of the top's own scan chains is on noc_clk
 set noc_chain 19
+
+# sign-off's extraction read the top's long repaired nets up to 9% slower than the flow's own,
+# so repair keeps every transition 40 ps under the library's 320 ps limit
+set_max_transition 280 [current_design]
