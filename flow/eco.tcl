@@ -129,6 +129,16 @@ foreach corner {ss ff} {
   report_clock_skew -hold -scenes $corner -digits 1 >> $reports/final_skew_$corner.rpt
 }
 
+# the registers that the port budgets count from; flat timing takes the same ones for the top's ports
+set file [open $reports/port_reference_func.txt w]
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  if {[llength $words] == 4} {
+    puts $file "[get_name $clock] [get_full_name [lindex $words 3]]"
+  }
+}
+close $file
+
 # figures
 set cell_area 0.0
 set spare_area 0.0

@@ -38,4 +38,14 @@ report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $repor
 close $summary
 file delete $build/shift.spef
 
+# the registers that the port budgets count from; flat timing takes the same ones for the top's ports
+set file [open $reports/port_reference_shift.txt w]
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  if {[llength $words] == 4} {
+    puts $file "[get_name $clock] [get_full_name [lindex $words 3]]"
+  }
+}
+close $file
+
 write_db $build/shifted.odb

@@ -1,4 +1,12 @@
 #!/usr/bin/env python3
+"""Flat timing of the whole hierarchy, every partition copy with its own parasitics.
+
+Port budgets count from a reference register. Read alone, each level's sign-off takes the
+register of that level nearest its own mean clock arrival, leaving out the hardened blocks and
+memories. The flat netlist holds every partition's registers too, so its own mean would fall
+among the partitions' and move the top's port budgets by the difference. The flat sessions
+therefore take, for each clock and mode, the register that the top's final layout session
+chose (reports/port_reference_MODE.txt), which is the top's own sign-off reference."""
 import argparse
 import os
 import re
@@ -19,6 +27,10 @@ def liberty(corner):
     return cells + [folder / f"{macro}.lib" for macro in MACROS]
 
 
+def reference(mode):
+    return BUILD / "rwp_top" / f"reports/port_reference_{mode}.txt"
+
+
 def session(mode, corner, folder, skew_ps):
     results = folder / f"{mode}_{corner}.txt"
     results.unlink(missing_ok=True)
@@ -27,7 +39,8 @@ def session(mode, corner, folder, skew_ps):
                        LIB_FILES=" ".join(map(str, liberty(corner))),
                        NETLISTS=" ".join(str(BUILD / level / "final.v") for level in LEVELS),
                        TOP_SPEF=str(BUILD / "rwp_top" / f"final_{corner}.spef"), BLOCK_SPEFS=" ".join(block_spefs),
-                       SDC=str(ROOT / f"flow/constraints/rwp_top_{mode}.sdc"))
+                       SDC=str(ROOT / f"flow/constraints/rwp_top_{mode}.sdc"),
+                       PORT_REFERENCE=str(reference(mode)))
     if skew_ps is not None:
         environment["SKEW_TEST_PS"] = str(skew_ps)
     log = folder / f"{mode}_{corner}.log"
@@ -74,6 +87,7 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
     missing = [str(BUILD / level / name) for level in LEVELS for name in ("final.v", "final_ss.spef", "final_ff.spef")
                if not (BUILD / level / name).is_file()]
+    missing += [str(reference(mode)) for mode in arguments.modes if not reference(mode).is_file()]
     if missing:
         report.cannot_run("inputs", f"missing {', '.join(missing)}")
         return report.finish()

@@ -16,8 +16,28 @@ foreach {instance spef} $::env(BLOCK_SPEFS) {
   read_spef -path $instance $spef
 }
 
+# the top's ports count from the top's own reference registers, not from the flat mean
+set file [open $::env(PORT_REFERENCE)]
+set references [read $file]
+close $file
+set file [open $::env(SDC)]
+set constraints [read $file]
+close $file
+foreach {clock pin} $references {
+  set call "\[at_mean_arrival $clock\]"
+  if {[string first $call $constraints] < 0} {
+    error "no port budget of $clock in $::env(SDC)"
+  }
+  set escaped [string map {[ \\[ ] \\]} $pin]
+  set constraints [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$escaped}\]\]"] $constraints]
+}
+set flat_sdc $::env(REPORTS)/$mode.sdc
+set file [open $flat_sdc w]
+puts -nonewline $file $constraints
+close $file
+
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 
 # worst paths of the flat hierarchy
