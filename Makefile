@@ -236,7 +236,7 @@ clean-flow:
 
 # the project's own checks of the targets that sign-off does not measure, on the last routed build,
 # then each check on a broken input, which it must fail
-CHECKS := slvt spares channels scan reset flat_timing power
+CHECKS := slvt spares channels scan reset flat_timing power fill_wait
 BAD_CASES := \
   "targets/rwp_pred/slvt slvt.py --level rwp_pred --def tests/cases/slvt/bad.def" \
   "targets/rwp_pred/spare_reach spares.py --level rwp_pred --def tests/cases/spares/bad.def" \
@@ -244,7 +244,8 @@ BAD_CASES := \
   "scan/rwp_pred/flops scan.py --level rwp_pred --break-chain" \
   "reset/rwp_top/stat_valid reset.py --skip-reset" \
   "flat/rwp_top/ss_skew flat_timing.py --modes func --skew-test-ps 300" \
-  "targets/rwp_top/idle_power power.py --reuse --idle-from-load"
+  "targets/rwp_top/idle_power power.py --reuse --idle-from-load" \
+  "fill_wait/rwp_top/independent fill_wait.py --bound 30"
 
 .PHONY: checks checks-bad
 checks:

@@ -1,5 +1,6 @@
 """Reference model of the Gumala-RWP prefetcher."""
 
+import collections
 import pathlib
 import re
 from dataclasses import dataclass, field
@@ -20,6 +21,12 @@ LEVELS = 2
 SLICES = 4
 BANKS = package_constant("BANKS", 8)
 SLOTS = 16
+PORTS = package_constant("PORTS", 4)
+LANES = package_constant("LANES", 2)
+FILL_POOL = package_constant("FILL_POOL", 16)
+FILL_WAIT = package_constant("FILL_WAIT", 8)
+WAIT_LIMIT = 4 * FILL_WAIT
+FILL_WAIT_BOUND = WAIT_LIMIT + FILL_POOL - 1
 SCORE_MAX = 255
 SB_COLUMNS = 120
 SB_ROWS = 68
@@ -527,3 +534,163 @@ def presence_columns(slice_id, row):
 def halve(entries):
     for entry in entries:
         entry.score >>= 1
+
+
+# fill pool and bank arbitration
+
+class FillWaitError(AssertionError):
+    pass
+
+
+@dataclass
+class PoolRow:
+    bank: int
+    word: int
+    reference: int = 0
+    drop: bool = False
+    age: int = 0
+    forced: bool = False
+    waited: int = 0
+
+
+@dataclass(frozen=True)
+class BankCycle:
+    blocked: bool
+    written: int
+    dropped: int
+    served: tuple
+
+
+class FillPool:
+    """One slice's fill pool and bank arbiters, stepped once per core_clk cycle in the RTL's order.
+
+    A row's wait counts the cycles it has stood in the pool, so a row written in its first cycle has
+    waited 0. In each bank the lowest-numbered forced row goes first, then the lowest-numbered row
+    to write, and rows to drop last.
+    """
+
+    def __init__(self, banks=BANKS, size=FILL_POOL, fill_wait=FILL_WAIT, bound=FILL_WAIT_BOUND,
+                 ports=PORTS, history=48):
+        self.banks = banks
+        self.ports = ports
+        self.fill_wait = fill_wait
+        self.wait_limit = 4 * fill_wait
+        self.bound = bound
+        self.rows = [None] * size
+        self.pointer = [0] * banks
+        self.cycle = 0
+        self.longest = None
+        self.written = 0
+        self.history = collections.deque(maxlen=history)
+
+    def free(self):
+        return sum(row is None for row in self.rows)
+
+    def full(self):
+        return all(row is not None for row in self.rows)
+
+    def pick(self, bank):
+        members = [i for i, row in enumerate(self.rows) if row is not None and row.bank == bank]
+        writable = [i for i in members if not self.rows[i].drop]
+        blocking = [i for i in writable if self.rows[i].forced]
+        if blocking:
+            return blocking[0], True
+        if writable:
+            return writable[0], False
+        if members:
+            return members[0], False
+        return None, False
+
+    def arbitrate(self, bank, requests, blocked):
+        """Round robin from the pointer; every port that wants the granted word is served by one read."""
+        asking = [p for p, request in enumerate(requests) if request is not None and request[0] == bank]
+        if not asking or blocked:
+            return ()
+        grant = min(asking, key=lambda p: (p < self.pointer[bank], p))
+        self.pointer[bank] = (grant + 1) % self.ports
+        return tuple(p for p in asking if requests[p][1] == requests[grant][1])
+
+    def state(self):
+        cells = []
+        for i, row in enumerate(self.rows):
+            if row is None:
+                cells.append(f"{i}:-")
+            else:
+                mark = "F" if row.forced else ("d" if row.drop else "")
+                cells.append(f"{i}:b{row.bank}/{row.waited}{mark}")
+        return " ".join(cells)
+
+    def late_rows(self):
+        return [(i, row) for i, row in enumerate(self.rows)
+                if row is not None and not row.drop and row.waited > self.bound]
+
+    def step(self, arrivals=(), requests=None, invalidate=()):
+        """One cycle. arrivals: up to two (bank, word[, reference]) rows, lane 0 first; requests: one
+        (bank, word) or None a port; invalidate: references whose rows are dropped from the next cycle."""
+        requests = list(requests or [None] * self.ports)
+        full = self.full()
+        late = self.late_rows()
+        if late:
+            slot, row = late[0]
+            raise FillWaitError(
+                f"cycle {self.cycle}: fill row {slot} of bank {row.bank} has waited {row.waited} cycles, "
+                f"bound {self.bound}\n" + "\n".join(self.history) + f"\n{self.cycle:5d}  {self.state()}")
+
+        # lanes take the lowest free rows
+        placed = {}
+        free = [i for i, row in enumerate(self.rows) if row is None]
+        for lane, arrival in enumerate(arrivals):
+            if not free:
+                raise ValueError(f"cycle {self.cycle}: lane {lane} sends a row into a full pool")
+            bank, word, *reference = arrival
+            placed[free.pop(0)] = PoolRow(bank, word, reference[0] if reference else 0)
+
+        # banks
+        result = {}
+        retired = set()
+        for bank in range(self.banks):
+            slot, blocked = self.pick(bank)
+            served = self.arbitrate(bank, requests, blocked)
+            asked = any(request is not None and request[0] == bank for request in requests)
+            written = dropped = None
+            if slot is not None and (self.rows[slot].drop or blocked or not asked):
+                retired.add(slot)
+                row = self.rows[slot]
+                if row.drop:
+                    dropped = slot
+                else:
+                    written = slot
+                    self.written += 1
+                    if self.longest is None or row.waited > self.longest[0]:
+                        self.longest = (row.waited, slot, bank, self.cycle)
+            result[bank] = BankCycle(blocked, written, dropped, served)
+
+        reads = " ".join(f"b{bank}:{''.join(str(p) for p in cycle.served) or '-'}"
+                         for bank, cycle in result.items() if cycle.served or cycle.blocked)
+        writes = " ".join(f"w{cycle.written}" for cycle in result.values() if cycle.written is not None)
+        self.history.append(f"{self.cycle:5d}  {self.state()}  | reads {reads or '-'} | {writes or '-'}")
+
+        # edge
+        for i, row in enumerate(self.rows):
+            if row is None:
+                continue
+            if i in retired:
+                self.rows[i] = None
+                continue
+            row.drop = row.drop or row.reference in invalidate
+            if not row.forced:
+                row.forced = (full and row.age >= self.fill_wait - 1) or row.age == self.wait_limit - 1
+                row.age += 1
+            row.waited += 1
+        for i, row in placed.items():
+            self.rows[i] = row
+        self.cycle += 1
+        return result
+
+    def finish(self):
+        late = self.late_rows()
+        if late:
+            slot, row = late[0]
+            raise FillWaitError(f"cycle {self.cycle}: fill row {slot} of bank {row.bank} still waits after "
+                                f"{row.waited} cycles, bound {self.bound}\n" + "\n".join(self.history))
+        return self.longest

@@ -1,3 +1,5 @@
+import random
+
 import pytest
 
 import rwp_cases
@@ -238,3 +240,87 @@ def test_pending_scores_windows_disjoint():
     first = {key for ordinal, key in tiles if ordinal <= 7}
     later = {key for ordinal, key in tiles if ordinal > 7}
     assert first and later and not first & later
+
+
+# fill wait
+
+def hammer(bank, cycle):
+    return [(bank, (16 * port + cycle) % 256) for port in range(m.PORTS)]
+
+
+def crowded_bank(bound=m.FILL_WAIT_BOUND):
+    """Every port reads bank 0 while an old fill row waits behind younger rows in lower-numbered places of the pool."""
+    pool = m.FillPool(bound=bound)
+    ahead = m.FILL_POOL - 2
+
+    # rows that the pool forces while the victim is still young
+    for k in range(ahead // 2):
+        pool.step([(0, 2 * k), (0, 2 * k + 1)], hammer(0, pool.cycle))
+    pool.step([(0, 100)], hammer(0, pool.cycle))
+    slot = next(i for i, row in enumerate(pool.rows) if row is not None and row.word == 100)
+    victim = pool.rows[slot]
+
+    # a bank 1 row fills the pool once before the victim has waited FILL_WAIT cycles and once just
+    # before its limit, and new bank 0 rows take the lower rows as they are written
+    written_ahead = []
+    replaced = 0
+    while pool.rows[slot] is victim:
+        arrivals = []
+        if victim.waited in (m.FILL_WAIT - 3, m.WAIT_LIMIT - 2):
+            arrivals = [(1, 0)]
+        elif victim.waited > m.FILL_WAIT and replaced < ahead and pool.free() >= 2:
+            arrivals = [(0, 200 + replaced)]
+            replaced += 1
+        rows = list(pool.rows)
+        written = pool.step(arrivals, hammer(0, pool.cycle))[0].written
+        if victim.forced and written is not None and written != slot:
+            written_ahead.append(rows[written].word)
+    return pool, slot, written_ahead
+
+
+def test_fill_rows_forced_lowest_row_first():
+    pool = m.FillPool()
+    pool.step([(3, 0), (3, 1)], hammer(3, 0))
+    waits = {}
+    while len(waits) < 2:
+        cycle = pool.cycle
+        rows = list(pool.rows)
+        for result in pool.step([], hammer(3, cycle)).values():
+            if result.written is not None:
+                waits[rows[result.written].word] = rows[result.written].waited
+    assert waits == {0: m.WAIT_LIMIT, 1: m.WAIT_LIMIT + 1}
+
+
+def test_fill_wait_worst_case_within_bound():
+    pool, slot, written_ahead = crowded_bank()
+    longest, row, bank, _ = pool.finish()
+    assert (row, bank) == (slot, 0) and slot == m.FILL_POOL - 2
+    assert longest == m.WAIT_LIMIT + m.FILL_POOL - 2
+    assert longest <= m.FILL_WAIT_BOUND
+
+    # every row written ahead of the victim entered the pool after it
+    assert len(written_ahead) == m.FILL_POOL - 2
+    assert all(word >= 200 for word in written_ahead)
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_fill_wait_random_hammer_within_bound(seed):
+    rng = random.Random(seed)
+    longest = 0
+    for _ in range(25):
+        pool = m.FillPool()
+        share = rng.choice([0.5, 0.8, 0.95, 1.0])
+        rate = rng.choice([0.6, 1.0, 1.5, 2.0])
+        for cycle in range(400):
+            count = min(pool.free(), int(rate) + (rng.random() < rate % 1))
+            arrivals = [(0 if rng.random() < share else rng.randrange(1, m.BANKS), rng.randrange(256),
+                         rng.randrange(m.REFS)) for _ in range(count)]
+            invalidate = {rng.randrange(m.REFS)} if rng.random() < 0.005 else ()
+            pool.step(arrivals, hammer(0, cycle), invalidate)
+        longest = max(longest, pool.finish()[0])
+    assert m.WAIT_LIMIT <= longest <= m.FILL_WAIT_BOUND
+
+
+def test_fill_wait_check_fires_below_bound():
+    with pytest.raises(m.FillWaitError, match=f"waited {m.WAIT_LIMIT + m.FILL_POOL - 2} cycles"):
+        crowded_bank(bound=m.WAIT_LIMIT + m.FILL_POOL - 3)

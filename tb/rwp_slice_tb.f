@@ -13,3 +13,4 @@ rtl/slice/rwp_slice_victim.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
 tb/models/fakeram_256x128.sv
 tb/rwp_slice_tb.sv
+tb/rwp_fill_wait_check.sv

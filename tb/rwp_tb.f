@@ -42,3 +42,4 @@ tb/models/fakeram_256x64.sv
 tb/models/fakeregfile_128x64.sv
 tb/rwp_tb_pkg.sv
 tb/rwp_tb.sv
+tb/rwp_fill_wait_check.sv
