@@ -39,8 +39,10 @@ file delete $reports/eco_drc.rpt
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_corners $build/eco.spef
   puts $eco_log "round $round before: [timing_line]"
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts $eco_log "round $round limits: $limits slew or capacitance misses"
   if {[corner_slack ss max] >= $routed_setup_floor && [corner_slack ss min] >= $routed_hold_floor \
-      && [corner_slack ff min] >= $routed_hold_floor} {
+      && [corner_slack ff min] >= $routed_hold_floor && $limits == 0} {
     break
   }
 

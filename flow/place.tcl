@@ -15,7 +15,7 @@ set_routing_layers -signal $signal_layers
 # every switching port gets its own buffer, so the block's pins see one known cell
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_repair
 detailed_placement
 
 estimate_parasitics -placement

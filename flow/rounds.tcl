@@ -11,7 +11,7 @@ proc extract_corners {spef} {
 # one repair round on a routed database: legalization moves only new and resized cells, and every
 # net at a changed cell is routed again; returns the counts of changed cells and rerouted nets
 proc routed_repair {setup_margin hold_margin congestion_report drc_report} {
-  global signal_layers
+  global signal_layers design_repair
   set block [ord::get_db_block]
   lassign [split $signal_layers -] bottom_layer top_layer
 
@@ -21,6 +21,9 @@ proc routed_repair {setup_margin hold_margin congestion_report drc_report} {
   }
 
   global_route -start_incremental
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design {*}$design_repair
+  }
   if {$setup_margin != ""} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }

@@ -26,7 +26,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # repair on global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}$design_repair
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

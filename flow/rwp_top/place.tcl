@@ -7,3 +7,7 @@ set noc_chain 19
 # sign-off's extraction read the top's long repaired nets up to 9% slower than the flow's own,
 # so repair keeps every transition 40 ps under the library's 320 ps limit
 set_max_transition 280 [current_design]
+
+# spine nets cross up to 250 um of crowded lower metal, so repeaters stand at most 80 um apart
+# rather than wherever the repair finds a slew miss
+set design_repair {-max_wire_length 80}
