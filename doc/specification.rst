@@ -1307,8 +1307,46 @@ leaves out. Each is also run on a broken input and must fail on it.
      - no valid or ready output unknown in the 200 cycles after reset
 
 Coverage passes at every level, with at least 90% of lines and of branches.
-At every level fewer mutants are caught than the command's bars require, and
-the shortfall is listed as pending.
+In the slice and the predictor fewer mutants are caught than the command's
+bars require, and the shortfall is listed as pending.
+
+At the top the bench catches 26 of the 30 mutants of the command's draw over
+all modules and 14 of the 20 in control logic. The mutant that keeps bit 13 of
+the fill pool's drop mask out of bank 0's writable rows in slice 0 is caught
+by the invalidate run: a tile fills bank 0 while three ports read one word of
+that bank, its reference is invalidated while most of its rows wait in the
+pool, and a fourth port reads the same word from INV_DONE on and must keep the
+latency of 8. The four survivors change no output under any input that
+*Gumala-RWP interface* allows, and they stay listed with these reasons:
+
+- busy_hold loaded with pin_valid inverted. Every pin register's valid bit is
+  also a busy term of its block, except the fill block's flag that the
+  synchronized noc reset has just changed. The mutant therefore differs only
+  in the cycle after such a change that finds the core side idle: the gate
+  then skips one edge, and NOC_RESET is set one edge later. Any packet that
+  could read STATUS in that cycle is itself a busy term and keeps the edge.
+  While the core side is idle the mutant keeps the gate open, which changes
+  power alone.
+- Bit 3 of the vertical projection's value in the clamp's negated_below
+  term, stuck at 0. This differs only for a product >>> 14 of exactly 32,776
+  with a negative d_col (mv_y = 4097, dist_r = 8 and d_col = -1 give it),
+  which clamps to -32,768 where the mutant gives +32,760. Both vectors put
+  the window more than 14,000 pixels outside the frame of either level, so
+  the footprint is empty either way, and the projected vector is used for
+  nothing else.
+- Bit 4 of the weight in the evict rule's limit_valid, stuck at 0. This
+  differs only for a weight of 16, but the weight that reaches the rule is
+  always that of a footprint row, 8, 6 or 4 (Candidates), none of which has
+  bit 4 set.
+- Bit 9 of the completion synchronizer's first stage, inverted. The core
+  side reads the completion toggle only as a change against done_last, which
+  follows the synchronized toggle while the slot is free, so a constant
+  inversion is absorbed one edge after a core reset or after the end of a
+  noc reset, the only times done_last is forced to 0. Slot 9 is taken only
+  when slots 0 to 8 are busy, and after either reset no fill is taken until
+  the noc side reports no read in flight and, after a noc reset, every old
+  slot has retired, so slot 9 never waits on a toggle before the inversion is
+  absorbed.
 
 Results so far
 --------------

@@ -1143,6 +1143,21 @@ module rwp_tb;
     end
   endtask
 
+  // single reads after idle gaps of 1 to 24 cycles. the pin register opens the root clock gate for the next
+  // edge, so a read that finds the design idle keeps the latency of 8 (Gumala-RWP specification, Clocking)
+  task automatic isolated_reads(input int ref_index, input int level, input int x, input int y,
+                                input bit must_hit);
+    exact_latency = '1;
+    for (int gap = 1; gap <= 24; gap++) begin
+      wait_reads_idle();
+      core_cycles(gap);
+      port_queue[gap % PORTS].push_back(make_read(ref_index, level, x + 16 * (gap % 4), y + gap % 16, must_hit,
+                                                  !must_hit));
+    end
+    wait_reads_idle();
+    exact_latency = '0;
+  endtask
+
   function automatic int ars_of_ref_since(int ref_index, int first);
     int count = 0;
     for (int i = first; i < ar_keys.size(); i++) begin
@@ -1513,6 +1528,71 @@ module rwp_tb;
     wait_quiet(200);
     expect_tiles(keys, 0);
     check_counters(0);
+
+    // a new tile of ref 2 fills bank 0 of slice 0 while ports 1 to 3 read one word of that bank. reads go first,
+    // so after the first rows have been forced the rest of the tile waits in the pool, in places up to 15, and
+    // ref 2 is invalidated while they wait. the waiting rows are then dropped, which takes no bank cycle, so
+    // port 0, which reads the same word from INV_DONE on, keeps the latency of 8. the invalidation follows the
+    // last beat by 12, 20 and 28 cycles
+    for (int trial = 0; trial < 3; trial++) begin
+      held_rows_invalidated(12 + 8 * trial);
+    end
+    check_counters(0);
+  endtask
+
+  function automatic bit fetched_since(int key, int first);
+    for (int i = first; i < ar_keys.size(); i++) begin
+      if (ar_keys[i] == key) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic held_rows_invalidated(input int delay);
+    int key = tile_key(2, 0, 476, 0);
+    int mark = ar_keys.size();
+    longint done_cycle;
+    longint start;
+    realtime last_fetch;
+    last_fetch = fetch_time.exists(key) ? fetch_time[key] : -1.0;
+    axi_hold = 1;
+    start = cycle;
+    send_segment(4);
+    while (!fetched_since(key, mark) && cycle - start < 1000) begin
+      @(posedge core_clk);
+    end
+    if (!fetched_since(key, mark)) begin
+      fail("ref 2 tile (476, 0) was not fetched again");
+      axi_hold = 0;
+      return;
+    end
+    for (int n = 0; n < 400; n++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        port_queue[p].push_back(make_read(1, 0, 16 * 476, 0, 1));
+      end
+    end
+    core_cycles(30);
+    axi_hold = 0;
+    start = cycle;
+    while ((!fetch_time.exists(key) || fetch_time[key] == last_fetch) && cycle - start < 1000) begin
+      @(posedge core_clk);
+    end
+    core_cycles(delay);
+    invalidate(7'h04, done_cycle);
+    exact_latency[0] = 1'b1;
+    for (int n = 0; n < 120; n++) begin
+      port_queue[0].push_back(make_read(1, 0, 16 * 476, 0, 1));
+    end
+    while (port_queue[0].size() > 0 || port_presenting[0] || port_expect[0].size() > 0) begin
+      @(posedge core_clk);
+    end
+    exact_latency[0] = 1'b0;
+    for (int p = 1; p < PORTS; p++) begin
+      port_queue[p].delete();
+    end
+    wait_reads_idle();
+    wait_quiet(100);
   endtask
 
   task automatic run_quota();
@@ -1896,6 +1976,7 @@ module rwp_tb;
       end
     end
     wait_reads_idle();
+    isolated_reads(0, 0, 0, 0, 0);
     sticky_must_clear = '0;
     check_counters(1);
   endtask
