@@ -938,14 +938,25 @@ Outlines
 --------
 
 The standard-cell area of a level is planned as its synthesized cell area,
-plus the growth from the scan swap, plus 12% for the clock tree and repair,
-plus 2% of the cell area for spares. Utilization is the area of placed
-standard cells (taps, ties, spares and buffers included, fill and decap
-excluded) over the core area left free of macros and their 2 um halos. The
-core holds the planned area and the taps at the target utilization, plus the
-area under the macros and their halos. Sites, rows and the M4 and M5 tracks
-meet every 2.16 um, so each core edge is a multiple of 2.16 um, and the die
-adds 2.16 um on each side.
+plus the growth from the scan swap, plus the growth that the clock tree and
+repair brought at the RTL freeze, plus 2% of the cell area for spares.
+Utilization is the area of placed standard cells (taps, ties, spares and
+buffers included, fill and decap excluded) over the core area left free of
+macros and their 2 um halos. The core holds the planned area and the taps at
+the target utilization, plus the area under the macros and their halos.
+Sites, rows and the M4 and M5 tracks meet every 2.16 um, so each core width
+is a multiple of 2.16 um, while core heights are taken in steps of four rows
+(1.08 um) to come nearer the target. The die adds 2.16 um on each side.
+
+The growth was measured on the routed partitions of the freeze netlists,
+laid out in the earlier, larger outlines: the slice came to 12,723 um2 of
+cells from 10,936.6 um2 after the scan swap (11.8% once spares and taps are
+taken out), the predictor to 3,767 um2 from 3,312.4 um2 (11.0%). The plan of
+12% that the first outlines used was close, but those outlines were
+oversized by their estimate of the blocked band (the slice's band was taken
+as 12,741 um2 where the rows lost 12,336 um2) and by rounding the height up
+to the 2.16 um grid. The bank band is now taken from the banks' own snap to
+the grid, and the channel beside the last bank counts as free.
 
 .. list-table::
    :header-rows: 1
@@ -956,13 +967,21 @@ adds 2.16 um on each side.
      - rwp_pred
      - rwp_top
    * - synthesized cells
-     - 76,320
-     - 20,169
-     - 68,341 of its own
+     - 76,313
+     - 20,167
+     - 68,332 of its own
    * - synthesized cell area
-     - 19,798 um2
-     - 4,329 um2
-     - 11,796 um2
+     - 10,166 um2
+     - 2,953 um2
+     - 10,695 um2
+   * - scan growth
+     - 770 um2
+     - 359 um2
+     - 1,216 um2
+   * - tree and repair growth
+     - 11.8%
+     - 11.0%
+     - 12%, as planned
    * - macros
      - 7 x fakeram_256x128, 16.72 x 84.0 um
      - 2 x fakeram_256x64, 16.72 x 42.0 um
@@ -971,26 +990,36 @@ adds 2.16 um on each side.
      - 62%
      - 65%
      - none, set by the partitions and the spine
+   * - routed utilization held within
+     - 61 to 64%
+     - 64 to 67%
+     - none
    * - free core area at the target
-     - 20,299 um2
-     - 5,885 um2
+     - 20,264 um2
+     - 5,805 um2
      - 13,555 um2 of cells planned
    * - width
      - set by the bank row
      - square core, or the memory pair if wider
      - two slices, the predictor and two channels
    * - core
-     - 209.52 x 159.84 um
-     - 88.56 x 88.56 um
-     - 529.20 x 412.56 um
+     - 209.52 x 155.52 um
+     - 88.56 x 85.32 um
+     - 529.20 x 403.92 um
    * - die
-     - 213.84 x 164.16 um
-     - 92.88 x 92.88 um
-     - 533.52 x 416.88 um
+     - 213.84 x 159.84 um
+     - 92.88 x 89.64 um
+     - 533.52 x 408.24 um
+   * - die area, and its limit
+     - 34,180 um2, at most 34,390
+     - 8,326 um2, at most 8,430
+     - 217,804 um2, at most 217,900
 
 The free core areas, cores and dies are those that the floorplan step prints
-for the netlists of the RTL freeze. The utilization reached after routing is
-given in the README.
+for the netlists of the RTL freeze. Because closure adds cells to a fixed
+outline, the floorplan check holds each partition's routed utilization from
+one point under its target to two points over it. The utilization reached
+after routing is given in the README.
 
 Inside a slice the banks stand along the edge away from the pins in facing
 pairs, because all fakeram pins lie on one long edge. The west bank of a pair
@@ -1005,7 +1034,7 @@ one facing pair in the same way along its north edge.
 
 The top's core is two slice widths, the predictor's width and two channels
 wide, and two slice heights and the spine high. With the outlines above this
-gives a core of 529.20 x 412.56 um and a die of 533.52 x 416.88 um.
+gives a core of 529.20 x 403.92 um and a die of 533.52 x 408.24 um.
 
 Spine
 -----
