@@ -643,3 +643,117 @@ Where requests meet
      - Not accepted at that edge, because ready is still low. It is accepted
        at the first edge at which ready is high, if still offered, and a read
        then misses with the usual latency.
+
+
+Revision B0
+===========
+
+Revision B0 changes the eviction rule of the predictor and gives STATUS bit 2
+(FILL_STALL) its function. Ports, packet formats, register addresses and all
+other timings are those of A0. Both changes use encodings that A0 reserves:
+FILL_STALL reads 0 in A0, and a write of 1 to it there has no effect. A host
+written for A0 therefore sees the same ports and packets while FILL_STALL is
+clear, and only the choice of tiles that are kept differs.
+
+Fill stall
+----------
+
+FILL_STALL is set when the fill-request queue in the hub has held
+FILL_QUEUE = 16 requests in 16 consecutive core_clk cycles. It reports that
+fills have backed up into the predictor, which then allocates nothing until a
+request leaves the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Encoding
+   * - FILL_STALL
+     - STATUS (0x20) bit 2, rw1c, reset 0
+   * - Report
+     - bit 50 of stat_data (STATUS[2] in [55:48]) of every READ_DATA and
+       INV_DONE packet, and bit 2 of the register value in a READ_DATA
+       packet for address 0x20
+   * - Clear
+     - CFG_WRITE (type 7) to address 0x20 with data bit 2 set (cand_data
+       bit 2), other bits as for the other sticky bits
+
+Edge F below is the edge of core_clk that stores the sixteenth request in the
+queue, so that the queue is full in the cycle after it. The bit follows these
+rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Case
+     - FILL_STALL
+   * - The queue is full in each of the 16 cycles after edge F, so that no
+       request leaves before edge F + 16
+     - Set at edge F + 17, and read as 1 by every later sample
+   * - A request leaves at edge F + 15 or earlier, so that the queue was
+       full for 15 cycles or fewer
+     - Not set. The next full stretch counts again from its own first
+       cycle.
+   * - The queue stays full after its sixteenth cycle
+     - The set condition is present in every cycle until a request leaves
+   * - A write of 1 to bit 2 and a set at the same edge, or a write of 1 in
+       a cycle in which the queue has been full for 16 cycles or more
+     - Stays set
+   * - A write of 1 to bit 2 in a later cycle without the condition
+     - Cleared at that edge
+   * - A write of 0 to bit 2, or a write of 1 to other STATUS bits
+     - Unchanged
+   * - Core reset
+     - Cleared, and the count of full cycles starts from zero
+
+The bit is set one edge after the sixteenth full cycle ends because it is
+counted from the queue's registered full flag. The queue keeps its requests
+through a noc reset, so a noc reset that holds a full queue for 16 cycles
+sets FILL_STALL as well as NOC_RESET.
+
+Eviction rule
+-------------
+
+A free candidate is accepted as in A0. A VALID victim is accepted only when
+the row's weight is at least the victim's score plus 2 (MARGIN = 2). A weight
+that is exactly 1 above the score does not evict, one that is 2 above it
+does, and a row of weight 0 or 1 evicts no VALID tile.
+
+Protected reference
+-------------------
+
+The protected reference, whose tiles the slices' victim search skips, is
+taken from the predictor's fine-pass register instead of the PROTECT
+register. While FINE_PASS [3] is 1, no tile of reference FINE_PASS [2:0] is
+offered as a victim. A PASS packet of level 0 sets the register and one of
+level 1 clears it, as in A0. PROTECT (0x18) is still written and read back,
+but it no longer affects the victim search.
+
+Edge C below is the edge at which the predictor's fine-pass register takes a
+new value. Footprint rows registered at edge C + 1 or later carry the new
+protected reference, and an allocation is registered 8 edges after its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Allocation registered at
+     - Outcome
+   * - Edge C + 1 or earlier
+     - Its victim was chosen by edge C from candidates of the old protected
+       reference. The allocation stands, and it can evict a tile of the new
+       fine-pass reference.
+   * - Edges C + 2 to C + 10
+     - None. The predictor accepts no victim for 9 cycles after any change of
+       the protected reference that it sends to the slices, and the row is
+       dropped as one without a victim.
+   * - Edge C + 11 or later
+     - Comes from a row registered at C + 3 or later, so it never evicts a
+       tile of the fine-pass reference.
+
+The predictor takes a PASS packet only after every footprint row of the
+superblock before it has been sent, so only that superblock's last rows can
+reach their allocation near edge C. A PASS packet that repeats the present
+value of the register is not a change and starts no guard.

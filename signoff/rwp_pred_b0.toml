@@ -1,0 +1,74 @@
+include = "signoff/rwp_pred.limits.toml"
+design = "designs/rwp_pred_b0.json"
+
+# written by the metal-only ECO on the routed A0 database
+[files]
+synth = "build/b0/rwp_pred/synth.v"
+def = "build/b0/rwp_pred/final.def"
+gds = "build/b0/rwp_pred/final.gds"
+
+[frozen]
+start = "build/rwp_pred/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1"]
+reason = "B0 is a metal-only revision that rewires spare cells placed in A0, so no instance is added or moved and every layer through M1 matches A0"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rwp_pred_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rwp_pred_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/b0/tb/models/fakeram_256x64.sv"]
+
+# memories of the rest of the design, for the testbench
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/b0/tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["build/b0/tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches them into 6 chains"
+
+# ports to the top and the slices
+[[timing.port]]
+name = ["core_rst_n", "pc_*", "cfg_*", "fine_*", "fp_*", "sb_halve", "pr_*", "vc_*", "al_*", "fq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# clock, test ports, and every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["pc_data[5*]"]
+reason = "bits 59 to 50 of a candidate-stream word are reserved in every packet type that the top forwards to the predictor"
+
+[[extra_bench]]
+top = "rwp_pred_tb"
+files = ["build/b0/tb/rwp_pred_tb.sv"]
+plusargs = ["+test=raster +seed=1", "+test=raster +seed=2", "+test=flags +seed=1", "+test=sweep +seed=1", "+test=sweep +seed=2", "+test=repeat +seed=1", "+test=clamp +seed=1", "+test=victim +seed=1", "+test=margin +seed=1", "+test=fine_pass +seed=1"]
