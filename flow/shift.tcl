@@ -26,6 +26,17 @@ set shift_hold_margin -0.1
 set summary [open $reports/shift_summary.txt w]
 for {set round 1} {$round <= $shift_rounds} {incr round} {
   extract_corners $build/shift.spef
+
+  # the scan enable's tree again, without its constant, as before routing
+  unset_case_analysis [get_ports -quiet {scan_en test_mode}]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts $summary "round $round: $limits slew or capacitance misses with the test inputs free"
+  if {$limits > 0} {
+    routed_repair "" $shift_hold_margin $reports/congestion_shift.rpt $reports/shift_drc.rpt
+    extract_corners $build/shift.spef
+  }
+  read_sdc $shift_sdc
+
   puts $summary [format "round %d before: ss hold %.1f, ff hold %.1f tns %.1f" $round \
     [corner_slack ss min] [corner_slack ff min] [corner_tns ff min]]
   if {[corner_slack ss min] >= 0 && [corner_slack ff min] >= 0} {

@@ -18,8 +18,16 @@ step_hook repair
 set reports $build/reports
 set_routing_layers -signal $signal_layers
 
-# shift hold on placement parasitics
+# the scan enable's tree carries a constant in either mode, so repair sees no slew on it, while
+# sign-off reads its slews as for any net; it is repaired here with the constant taken off
 estimate_parasitics -placement
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_design {*}$design_repair
+read_sdc $shift_sdc
+estimate_parasitics -placement
+
+# shift hold on placement parasitics
 set summary [open $reports/shift_place_summary.txt w]
 puts $summary [format "before: ss hold %.1f, ff hold %.1f tns %.1f" \
   [corner_slack ss min] [corner_slack ff min] [corner_tns ff min]]
