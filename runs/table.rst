@@ -26,6 +26,12 @@ final_closure        rwp_top   GDS            0.9      0.0       9.2       n/a  
 signoff_first_pass   rwp_slice GDS            2.2      0.0       0.2       0         0     12,416    5b44c19
 signoff_first_pass   rwp_pred  GDS            19.6     0.0       6.6       0         0     3,736     5b44c19
 signoff_first_pass   rwp_top   GDS            7.1      0.0       7.1       n/a       0     15,670    5b44c19
+closure_outlines_ir  rwp_slice GDS            0.5      0.0       4.8       147       0     12,603    22ecfdb
+closure_outlines_ir  rwp_pred  GDS            22.5     0.0       5.7       n/a       0     3,730     22ecfdb
+closure_outlines_ir  rwp_top   GDS            15.7     0.0       3.9       n/a       0     15,312    22ecfdb
+closure_outlines_ir  rwp_slice GDS            0.0      0.0       7.8       113       0     12,659    956e4e2
+closure_outlines_ir  rwp_pred  GDS            23.8     0.0       6.2       1         0     3,728     956e4e2
+closure_outlines_ir  rwp_top   GDS            26.3     0.0       7.9       1,715     0     15,880    956e4e2
 ==================== ========= ============== ======== ========= ======== ========= ===== ========= =======
 
 The top's spine was 47.52 um in the first two runs and 84.24 um after.
