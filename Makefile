@@ -293,4 +293,4 @@ signoff: route
 readme-picture: build/rwp_top/final.def
 	@mkdir -p doc/images
 	@RESOLUTION=0.9 IMAGE=doc/images/rwp_top.png $(call picture,rwp_top,final)
-include eco/b0.mk
+include eco/b0.mk eco/b0_layout.mk

@@ -10,8 +10,8 @@ gds = "build/b0/rwp_pred/final.gds"
 [frozen]
 start = "build/rwp_pred/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1"]
-reason = "B0 is a metal-only revision that rewires spare cells placed in A0, so no instance is added or moved and every layer through M1 matches A0"
+layers = ["V0"]
+reason = "B0 is a metal-only revision that rewires spare cells placed in A0, so no instance is added or moved; V1 cuts onto cell pins change with the rewired nets, and their M1 enclosure lies inside the pin, so M1 is held by the layout XOR of xor.py rather than here"
 
 [[mode]]
 name = "func"

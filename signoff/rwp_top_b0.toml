@@ -10,8 +10,8 @@ gds = "build/b0/rwp_top/final.gds"
 [frozen]
 start = "build/rwp_top/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1"]
-reason = "B0 is a metal-only revision that rewires spare cells placed in A0, so no instance is added or moved and every layer through M1 matches A0"
+layers = ["V0"]
+reason = "B0 is a metal-only revision that rewires spare cells placed in A0, so no instance is added or moved; V1 cuts onto cell pins change with the rewired nets, and their M1 enclosure lies inside the pin, so M1 is held by the layout XOR of xor.py rather than here"
 
 [[mode]]
 name = "func"
@@ -28,11 +28,12 @@ lef = "build/rwp_slice/rwp_slice.lef"
 gds = "build/rwp_slice/final.gds"
 lib = { slow = "build/rwp_slice/rwp_slice_ss.lib", typical = "build/rwp_slice/rwp_slice_tt.lib", fast = "build/rwp_slice/rwp_slice_ff.lib" }
 
+# the B0 predictor, whose abstract is that of A0
 [[macro]]
 name = "rwp_pred"
 lef = "build/rwp_pred/rwp_pred.lef"
-gds = "build/rwp_pred/final.gds"
-lib = { slow = "build/rwp_pred/rwp_pred_ss.lib", typical = "build/rwp_pred/rwp_pred_tt.lib", fast = "build/rwp_pred/rwp_pred_ff.lib" }
+gds = "build/b0/rwp_pred/final.gds"
+lib = { slow = "build/b0/rwp_pred/rwp_pred_ss.lib", typical = "build/b0/rwp_pred/rwp_pred_tt.lib", fast = "build/b0/rwp_pred/rwp_pred_ff.lib" }
 
 # memories
 [[macro]]
