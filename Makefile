@@ -273,20 +273,41 @@ checks-bad:
 	done; \
 	[ -z "$$failed" ]
 
-# every level from a clean checkout to GDS, then the sign-off command one level at a
-# time (partitions first, since the top's run reads their verdicts) and the project's
-# own checks (equivalence only once every level is routed, so that make -j holds); each run keeps its report under build/signoff/LEVEL and writes its figures
-# to runs/signoff.csv
+# every level from a clean checkout to GDS, equivalence, revision B0 by metal only on the
+# routed A0 databases and its equivalence, then the sign-off command on every configuration
+# (each partition before the top that reads its verdict; A0 and B0 side by side under make -j)
+# and the project's own checks of both revisions. Each run keeps its report under
+# build/signoff/CONFIG, where the top's run finds its partitions' verdicts by their GDS, and
+# writes its figures to runs/signoff.csv
 SIGNOFF_JOBS ?= 6
-.PHONY: signoff
+SIGNOFF_CONFIGS := rwp_pred rwp_slice rwp_top rwp_pred_b0 rwp_top_b0
+.PHONY: signoff signoff-runs $(SIGNOFF_CONFIGS:%=signoff-run-%)
 signoff: route
+	@rm -f $(SIGNOFF_CONFIGS:%=build/signoff-%.status)
 	@failed=""; $(MAKE) --no-print-directory equiv || failed="equiv"; \
-	for level in rwp_pred rwp_slice rwp_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/signoff-$$level.log 2>&1 || failed="$$failed $$level"; \
-	  tail -n 1 build/signoff-$$level.log; \
+	$(MAKE) --no-print-directory b0-layout || failed="$$failed b0-layout"; \
+	$(MAKE) --no-print-directory b0-equiv || failed="$$failed b0-equiv"; \
+	$(MAKE) --no-print-directory signoff-runs; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  [ "$$(cat build/signoff-$$config.status 2>/dev/null)" = 0 ] || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory b0-checks || failed="$$failed b0-checks"; \
 	[ -z "$$failed" ] || { echo "make signoff: failed:$$failed"; false; }
+
+signoff-runs: $(SIGNOFF_CONFIGS:%=signoff-run-%)
+
+# one sign-off run; its exit status is kept, so that a failed partition still lets its top run
+define signoff_run
+signoff-run-$(1):
+	@mkdir -p build/signoff
+	@status=0; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$(1) \
+	  > build/signoff-$(1).log 2>&1 || status=$$$$?; \
+	echo $$$$status > build/signoff-$(1).status; echo "$(1): $$$$(tail -n 1 build/signoff-$(1).log)"
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
+signoff-run-rwp_top: signoff-run-rwp_pred signoff-run-rwp_slice
+signoff-run-rwp_top_b0: signoff-run-rwp_pred_b0 signoff-run-rwp_slice
 
 # the README's small picture of the routed top (committed, drawn by flow/pictures.tcl)
 .PHONY: readme-picture
