@@ -315,3 +315,29 @@ readme-picture: build/rwp_top/final.def
 	@mkdir -p doc/images
 	@RESOLUTION=0.9 IMAGE=doc/images/rwp_top.png $(call picture,rwp_top,final)
 include eco/b0.mk eco/b0_layout.mk
+
+# hand-off views of both revisions under build/handoff/REV/LEVEL: database, DEF, GDS, LEF
+# abstract, Liberty and SPEF at SS, TT and FF, the final netlist, the SDC of each mode, the
+# worst setup and hold paths of each mode at each corner, and a manifest of digests. Revision
+# B0 changes the predictor and the top; its slice is that of A0, and its predictor keeps A0's
+# abstract. The top's views are written from its routed database, one corner a session.
+HANDOFF_DIR := build/handoff
+handoff_blocks_A0 = $(foreach level,$(PARTITIONS),build/$(level)/$(level)_$(1).lib)
+handoff_blocks_B0 = build/rwp_slice/rwp_slice_$(1).lib $(B0_DIR)/rwp_pred/rwp_pred_$(1).lib
+handoff_source_A0 = build/$(1)
+handoff_source_B0 = $(if $(filter rwp_slice,$(1)),build/$(1),$(B0_DIR)/$(1))
+HANDOFF_RUNS := $(LEVELS:%=A0-%) $(LEVELS:%=B0-%)
+.PHONY: handoff $(HANDOFF_RUNS:%=handoff-%)
+handoff: $(HANDOFF_RUNS:%=handoff-%)
+	@echo "hand-off views in $(HANDOFF_DIR)"
+
+define handoff_rule
+handoff-$(1)-$(2): route $(if $(filter B0,$(1)),$(B0_LEVELS:%=$(B0_DIR)/%/final.gds) $(CORNERS:%=$(B0_DIR)/rwp_pred/rwp_pred_%.lib))
+	@PLATFORM_DIR=$(PLATFORM_DIR) LAYPNR=$(LAYPNR) THREADS=$(THREADS) \
+	  LIBS_ss="$(LIBS_ss) $(MACRO_LIBS_ss)" LIBS_tt="$(LIBS_tt) $(MACRO_LIBS_tt)" LIBS_ff="$(LIBS_ff) $(MACRO_LIBS_ff)" \
+	  $(if $(filter rwp_top,$(2)),BLOCK_LIBS_ss="$(call handoff_blocks_$(1),ss)" \
+	    BLOCK_LIBS_tt="$(call handoff_blocks_$(1),tt)" BLOCK_LIBS_ff="$(call handoff_blocks_$(1),ff)") \
+	  $(if $(filter rwp_pred,$(2)),LEF_SOURCE=build/rwp_pred/rwp_pred.lef) \
+	  tools/handoff $(1) $(2) $(call handoff_source_$(1),$(2)) $(HANDOFF_DIR)/$(1)/$(2)
+endef
+$(foreach rev,A0 B0,$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(rev),$(level)))))
