@@ -210,10 +210,15 @@ yet run them as directed tests.
      - The bound stated for every row counts the other forced rows of its
        bank, which are written one a cycle. With the present fill-wait rule
        it is 4 x FILL_WAIT + FILL_POOL - 1 = 47 cycles.
-     - pipeline model, case model_fill_rows_same_bank, independent run. The
-       model checked the earlier rule (forced after FILL_WAIT cycles, bound
-       FILL_WAIT + FILL_POOL - 1) at a pool of two rows, and the present rule
-       has not been model-checked.
+     - pipeline model, case model_fill_rows_same_bank; the Python model's
+       FillPool, which follows the pool's lowest-row-first forcing, builds the
+       worst case (an old row behind younger rows in lower places of a full
+       pool, every port reading its bank) at 46 cycles and keeps 100 random
+       runs within 47; the bench's fill-wait checker, bound to every slice's
+       pool, fails any row over 47 cycles and read 35 cycles at most in the
+       independent run and 9 in the conflict run (project check fill_wait).
+       The Murphi pipeline model still encodes the earlier rule, and the case
+       file model_fill_rows_same_bank comes from that rule.
    * - R19
      - Pipeline model. A lookup's compare result is registered on the edge
        at which its entry is allocated to another tile. A check of the retry

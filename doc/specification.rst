@@ -1282,10 +1282,16 @@ cases as directed tests.
      - pipeline
      - model_lookup_at_allocation_edge
 
-The pipeline model checked the fill-wait rule that preceded the present one,
-under which every row was forced after FILL_WAIT cycles and the bound was
-FILL_WAIT + FILL_POOL - 1. It has not been run on the present rule or its
-47-cycle bound.
+The Murphi pipeline model checked the fill-wait rule that preceded the
+present one, under which every row was forced after FILL_WAIT cycles and the
+bound was FILL_WAIT + FILL_POOL - 1, and has not been run on the present rule.
+The present rule, which forces the lowest-numbered waiting row of a bank, is
+modelled cycle by cycle in the Python model's fill pool: its tests build the
+worst case, an old row behind younger rows that take the lower places of a
+full pool while every port reads its bank, at 46 cycles, and keep 100 random
+runs within the 47-cycle bound. In the bench, a checker bound to every
+slice's fill pool fails any row that waits longer than 47 cycles; the project
+check fill_wait runs it in the independent and conflict runs.
 
 Checks
 ------
