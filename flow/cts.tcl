@@ -82,6 +82,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+rebuffer_ports $build
 detailed_placement
 check_placement -verbose
 

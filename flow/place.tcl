@@ -14,12 +14,16 @@ set_routing_layers -signal $signal_layers
 
 # every switching port gets its own buffer, so the block's pins see one known cell
 buffer_ports -inputs -outputs
+set file [open $build/buffered_ports.txt w]
+puts $file [join [buffered_input_ports] "\n"]
+close $file
 estimate_parasitics -placement
 repair_design {*}$design_repair
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+rebuffer_ports $build
 detailed_placement
 optimize_mirroring
 check_placement -verbose

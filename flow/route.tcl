@@ -29,6 +29,7 @@ global_route -start_incremental
 repair_design {*}$design_repair
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+rebuffer_ports $build
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing

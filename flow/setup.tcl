@@ -58,3 +58,52 @@ proc route_details {bottom_layer top_layer report} {
     set last $count
   }
 }
+
+# Input ports whose every load is a buffer or an inverter: after buffer_ports, the ports that have a
+# buffer of their own between the pin and the logic
+proc buffered_input_ports {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] != "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net == "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set own 1
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set own 0
+      }
+    }
+    if {$own} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# A setup repair may remove a port's own buffer and hang logic on the pin again (sign-off read
+# noc_rst_n and stat_ready of the top so): give each port that placement buffered, listed in
+# $build/buffered_ports.txt, a buffer anew wherever its pin meets logic
+proc rebuffer_ports {build} {
+  if {![file exists $build/buffered_ports.txt]} {
+    error "no list of buffered ports $build/buffered_ports.txt"
+  }
+  set file [open $build/buffered_ports.txt]
+  set listed [split [string trim [read $file]] "\n"]
+  close $file
+  set kept [buffered_input_ports]
+  set count 0
+  foreach name $listed {
+    if {$name == "" || [lsearch -exact $kept $name] >= 0} {
+      continue
+    }
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    incr count
+  }
+  puts "port buffers: $count input ports buffered again"
+}
