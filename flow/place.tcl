@@ -14,9 +14,12 @@ set_routing_layers -signal $signal_layers
 
 # every switching port gets its own buffer, so the block's pins see one known cell
 buffer_ports -inputs -outputs
-set file [open $build/buffered_ports.txt w]
-puts $file [join [buffered_input_ports] "\n"]
-close $file
+file delete $build/buffered_ports.txt
+if {[info exists port_rebuffering] && $port_rebuffering} {
+  set file [open $build/buffered_ports.txt w]
+  puts $file [join [buffered_input_ports] "\n"]
+  close $file
+}
 estimate_parasitics -placement
 repair_design {*}$design_repair
 detailed_placement

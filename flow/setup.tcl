@@ -86,10 +86,11 @@ proc buffered_input_ports {} {
 
 # A setup repair may remove a port's own buffer and hang logic on the pin again (sign-off read
 # noc_rst_n and stat_ready of the top so): give each port that placement buffered, listed in
-# $build/buffered_ports.txt, a buffer anew wherever its pin meets logic
+# $build/buffered_ports.txt, a buffer anew wherever its pin meets logic; a level without that list
+# (placement writes it where the level sets port_rebuffering) is left as it is
 proc rebuffer_ports {build} {
   if {![file exists $build/buffered_ports.txt]} {
-    error "no list of buffered ports $build/buffered_ports.txt"
+    return
   }
   set file [open $build/buffered_ports.txt]
   set listed [split [string trim [read $file]] "\n"]
@@ -101,8 +102,10 @@ proc rebuffer_ports {build} {
       continue
     }
     set net [[[ord::get_db_block] findBTerm $name] getNet]
+    # plain names: a bus bit's brackets inside an instance name split it between DEF, netlist and SPEF
+    regsub -all {[^A-Za-z0-9_]} $name _ plain
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
-      -buffer_name port_buffer_$name -net_name port_net_$name
+      -buffer_name port_buffer_$plain -net_name port_net_$plain
     incr count
   }
   puts "port buffers: $count input ports buffered again"

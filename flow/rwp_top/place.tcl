@@ -11,3 +11,8 @@ set_max_transition 280 [current_design]
 # spine nets cross up to 250 um of crowded lower metal, so repeaters stand at most 80 um apart
 # rather than wherever the repair finds a slew miss
 set design_repair {-max_wire_length 80}
+
+# the top's setup repair took the own buffers of noc_rst_n and stat_ready away, which sign-off failed
+# (port_buffers): its ports are buffered again after each repair before routing. The partitions'
+# ports kept their buffers in sign-off, and their layouts are left as they were
+set port_rebuffering 1
