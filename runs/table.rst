@@ -32,6 +32,9 @@ closure_outlines_ir  rwp_top   GDS            15.7     0.0       3.9       n/a  
 closure_outlines_ir  rwp_slice GDS            0.0      0.0       7.8       113       0     12,659    956e4e2
 closure_outlines_ir  rwp_pred  GDS            23.8     0.0       6.2       1         0     3,728     956e4e2
 closure_outlines_ir  rwp_top   GDS            26.3     0.0       7.9       1,715     0     15,880    956e4e2
+signoff_closure      rwp_slice GDS            0.0      0.0       7.8       113       0     12,659    b0a318d
+signoff_closure      rwp_pred  GDS            23.8     0.0       6.2       1         0     3,728     b0a318d
+signoff_closure      rwp_top   GDS            13.9     0.0       8.4       1,734     0     15,462    b0a318d
 ==================== ========= ============== ======== ========= ======== ========= ===== ========= =======
 
 The top's spine was 47.52 um in the first two runs and 84.24 um after.
