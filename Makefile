@@ -275,7 +275,7 @@ checks-bad:
 
 # every level from a clean checkout to GDS, equivalence, revision B0 by metal only on the
 # routed A0 databases and its equivalence, then the sign-off command on every configuration
-# (each partition before the top that reads its verdict; run it with make -j2)
+# (each partition before the top that reads its verdict, and one top at a time; run it with make -j2)
 # and the project's own checks of both revisions. Each run keeps its report under
 # build/signoff/CONFIG, where the top's run finds its partitions' verdicts by their GDS, and
 # writes its figures to runs/signoff.csv
@@ -307,9 +307,9 @@ signoff-run-$(1):
 endef
 $(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call signoff_run,$(config))))
 signoff-run-rwp_top: signoff-run-rwp_pred signoff-run-rwp_slice
-# each top run holds about 14 GB: under make -j2 at most two runs stand side by side, which fits in
-# 48 GB, while two tops beside two more partition runs ran out of memory
-signoff-run-rwp_top_b0: signoff-run-rwp_pred_b0 signoff-run-rwp_slice
+# the two tops run one after the other: each run holds 14 to 16 GB and its timers more, and the B0
+# top's run was killed for want of memory each time it stood beside the A0 top's
+signoff-run-rwp_top_b0: signoff-run-rwp_pred_b0 signoff-run-rwp_slice signoff-run-rwp_top
 
 # the README's small picture of the routed top (committed, drawn by flow/pictures.tcl)
 .PHONY: readme-picture
