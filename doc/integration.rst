@@ -2,32 +2,32 @@
 Gumala-RWP integration notes
 ==============================
 
-Gumala-RWP is delivered as one hard block, rwp_top, with its read ports on
-the west edge, the AXI4 read master on the east edge, the candidate and
-status streams on the north edge and the clock, reset and test ports on the
-south edge. Its function and ports are specified in *Gumala-RWP interface*,
-and its floorplan and budgets in *Gumala-RWP specification*.
+Gumala-RWP is delivered as one hard block, rwp_top, in two revisions: A0,
+and B0, which changes the predictor's eviction rule and adds the FILL_STALL
+status bit by metal only. The read ports are on the west edge, the AXI4 read
+master on the east edge, the candidate and status streams on the north edge
+and the clock, reset and test ports on the south edge. Function and ports
+are specified in *Gumala-RWP interface* (revision B0 in its section Revision
+B0), the floorplan and budgets in *Gumala-RWP specification*.
 
-The block is not signed off, and no level has yet had a sign-off run that
-gives SIGNOFF PASS. The predictor's one whole sign-off run failed its
-structure, electrical and record checks, with mutants open. The first two
-have been fixed since and the record is still to be made. The slice and the
-top have not had a whole sign-off run. In the last routed build the slice
-misses setup by 6.4 ps at SS. The top misses by 56.8 ps on the enable of its
-root clock gate, which the RTL has changed since, and by 47.1 ps on the read
-row outputs. What has been measured is given in *Gumala-RWP
-specification*, Verification.
+Revision A0 is signed off: the sign-off command gave SIGNOFF PASS at
+rwp_slice, rwp_pred and rwp_top in the ``make signoff`` run at b0a318d.
+Revision B0 is not signed off: rwp_pred_b0 gave SIGNOFF PASS in that run,
+while the sign-off run of rwp_top_b0 was killed for want of memory and has
+not been made whole. Release 1.0 has not been made. The README gives the
+figures and what is open.
 
 
 Levels and views
 ================
 
 rwp_top contains four placements of the window slice and one of the
-predictor, each hardened on its own and placed as a block.
+predictor, each hardened on its own and placed as a block. The outlines are
+those of the ``make signoff`` run at b0a318d.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 28 22 36
+   :widths: 14 30 22 34
 
    * - Level
      - Instances
@@ -35,53 +35,70 @@ predictor, each hardened on its own and placed as a block.
      - Macros inside
    * - rwp_top
      - the block
-     - 533.52 x 416.88 um
+     - 533.52 x 408.24 um
      - 4 x fakeregfile_128x64
    * - rwp_slice
      - u_slice0 to u_slice3, u_slice2 and u_slice3 mirrored about x
-     - 213.84 x 164.16 um
+     - 213.84 x 159.84 um
      - 7 x fakeram_256x128
    * - rwp_pred
      - u_pred
-     - 92.88 x 92.88 um
+     - 92.88 x 89.64 um
      - 2 x fakeram_256x64
 
-The Makefile builds every view under build/<level>/. ``make route`` takes all
-three levels to layout and writes the partition views as well, and
-``make views`` writes only the partition views.
+``make handoff`` collects the views of both revisions from the routed
+databases under ``build/handoff/<revision>/<level>/``, after building
+whatever of A0 and B0 is not yet built. Each folder holds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 44 26
+   :widths: 30 46 24
 
    * - View
      - Files
-     - Levels
-   * - layout
-     - final.gds
-     - all
-   * - routed database and DEF
-     - final.odb, final.def
-     - all
+     - Source
+   * - routed database, DEF and layout
+     - <level>.odb, <level>.def, <level>.gds
+     - the level's last layout stage
    * - netlist, with scan chains and spares
-     - final.v
-     - all
+     - <level>.v
+     - the routed database
    * - parasitics
-     - final_ss.spef, final_tt.spef, final_ff.spef
-     - all
+     - <level>_ss.spef, <level>_tt.spef, <level>_ff.spef
+     - extraction of the routed database
    * - abstract
      - <level>.lef
-     - rwp_slice, rwp_pred
+     - the flow's abstract; rwp_top's is written from its routed database
    * - timing views
      - <level>_ss.lib, <level>_tt.lib, <level>_ff.lib
-     - rwp_slice, rwp_pred
+     - one corner a session, from constraints without a driver on the clock
+       port for the partitions
    * - constraints by mode
-     - flow/constraints/<level>_func.sdc and <level>_shift.sdc
-     - all
+     - <level>_func.sdc, <level>_shift.sdc
+     - ``flow/constraints``
+   * - timing reports
+     - timing/<mode>_<corner>_setup.rpt, _hold.rpt and _summary.txt
+     - the five worst paths of each group, one mode and corner a session, on
+       that corner's parasitics
+   * - manifest
+     - MANIFEST.txt
+     - the SHA-256 digest of every file
 
-The Makefile does not yet write a LEF or timing view of rwp_top itself. The
-top's layout holds the partitions' layouts. The memory macros of the kit have
-no layout, so their cells are empty in every GDS and only their LEF describes
+Revision B0 leaves the slice unchanged: its B0 folder holds the A0 views.
+The B0 predictor keeps the A0 abstract, since a metal-only change moves no
+pin. The top's B0 layout holds the B0 predictor's layout and the A0 slice's.
+
+The timing reports are the layout tool's own timer on the flow's
+constraints, one corner loaded at a time. They are a guide for integration,
+not the sign-off figures, which the README gives: in the run at b0a318d the
+slice's worst input path read -1.7 ps at SS in its report and +1.2 ps in
+sign-off, whose reference for port budgets is its own mean clock arrival.
+
+The SDC files source the sign-off command's helper ``sdc.tcl`` (for the
+mean clock arrival that the port budgets refer to). The top's timing views
+take the top's functional constraints as they are, with a BUFx4 driver on
+every input, the clock ports included. The memory macros of the kit have no
+layout, so their cells are empty in every GDS, and only their LEF describes
 them.
 
 
@@ -111,11 +128,42 @@ Clocks and resets
        synchronizer on noc_clk
 
 The block gates core_clk at the root of each level by itself, so the chip
-need not stop the clock when the encoder idles. In the last routed build
-core_clk reached the registers and memories of every level 491.6 to
-592.0 ps after its port at SS and 297.8 to 367.7 ps at FF. noc_clk reached
-its registers 113.6 to 140.8 ps after its port at SS. These latencies rest on
-typical-only SRAM views and will change with the next routes.
+need not stop the clock when the encoder idles.
+
+Insertion delays of core_clk, from each level's clock port to the mean
+arrival at its registers and memories, as the sign-off command measured them
+in the ``make signoff`` run at b0a318d (functional mode; the shift mode
+reads the same tree):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Level
+     - SS
+     - TT
+     - FF
+     - Skew inside the level (SS)
+   * - rwp_slice
+     - 267.6 ps
+     - 194.1 ps
+     - 154.8 ps
+     - 20.8 ps
+   * - rwp_pred
+     - 202.8 ps
+     - 146.2 ps
+     - 115.5 ps
+     - 11.6 ps
+   * - rwp_top
+     - 518.1 ps
+     - 384.0 ps
+     - 309.2 ps
+     - 51.2 ps (own registers)
+
+The top's tree reaches each partition's clock pin earlier than its own
+registers by that partition's insertion delay, so that the registers of all
+levels see core_clk together. Over every register and memory clocked by core_clk in all levels, the flat check read a skew of 87.3 ps at SS and 47.3 ps at FF (at most 120 ps), and flat setup of +2.9 ps at SS and hold of +5.2 ps at FF. The insertion delays rest on the
+SRAMs' typical-only views and are estimates.
 
 core_rst_n may be asserted alone at any time. noc_rst_n must be asserted
 only together with a reset of the interconnect port that the AXI master is
@@ -137,29 +185,36 @@ on noc_clk and the other 69 on core_clk. Which level each chain belongs to is
 given in *Gumala-RWP specification*, Scan. Chains shift at 100 MHz on both
 clocks with scan_en and test_mode high, and test_mode takes both resets
 straight from their pins. The scan ports have 30% of the 10 ns period for
-their external delay. The partitions' chains hold 833 to 864 flops each.
+their external delay. The longest chain holds 986 flops in the slice, 838
+in the predictor and 873 among the top's own (floorplan check).
 
 The chains are built by the layout flow, so they exist only in the routed
-netlists (final.v). The RTL and the synthesized netlists tie every scan
-output to 0, and a scan simulation must use the routed netlists.
+netlists (<level>.v). The RTL and the synthesized netlists tie every scan
+output to 0, and a scan simulation must use the routed netlists. B0 leaves
+the chains as in A0: its spare flops were already on them.
 
 
 Power
 =====
 
-The block's supply pins are VDD and VSS on its M9 straps, which run at a
-21.6 um pitch over M8 straps at the same pitch. The static IR-drop limit of
-3% of the supply per rail is shared inside the block as 2% for the top and
-1% for a partition. The chip's grid feeds the block at its M9 pins, and the
-chip's own drop to those pins adds to the block's. Static IR drop has been
-checked only in the predictor, which met its share, and not in the slice or
-the top.
+The block's supply pins are VDD and VSS on its M9 straps, 2.0 um wide at a
+10.8 um pitch, over M8 straps of the same size and pitch and M7 straps
+0.544 um wide at a 5.4 um pitch. Each partition has its own M5 and M6 grid at
+a 5.4 um pitch, and the top's M7 straps meet the partitions' M6 straps through
+via arrays at a cut pitch of 0.078 um. The static IR-drop limit of 3% of the
+supply per rail is shared inside the block as 2% for the top and 1% for a
+partition. The chip's grid feeds the block at its M9 pins, and the chip's own
+drop to those pins adds to the block's. In the ``make signoff`` run at
+b0a318d the sign-off command read a drop of 0.57% in the slice and 0.40% in
+the predictor, each alone, and 1.54% on VDD and 1.47% on VSS at the top, fed over all of its M9
+straps.
 
 The macros draw about 125 mW, or 198 mA at 0.63 V (4.0 mW for each of the
 28 fakeram_256x128, 2.5 mW for each fakeram_256x64 and 2.0 mW for each
-fakeregfile_128x64). Standard-cell power is taken from the workload run's
-activity. At TT the block's standard cells draw 165.33 mW at full load and
-8.11 mW when idle with both clocks running, 4.9% of the full-load figure.
+fakeregfile_128x64). In the same run the sign-off command put the workload's
+power at 82.0 mW for each slice and 22.1 mW for the predictor, and 452.4 mW
+for the top's run, 382.5 mW of it in macros, which counts each partition
+with its own run's figure.
 
 
 Pin placement
@@ -193,11 +248,60 @@ Pin placement
 
 The spine band lies between the north and south rows of partitions, so the
 west and east pins sit near the middle of their edges. Exact positions are
-in the top's DEF. Every switching input and output port has a buffer of its
-own between the pin and the logic, so the chip sees one known cell at each
-pin. The block routes signals on M2 to M7 and uses M8 and M9
-for power. The port budgets of each interface are specified in *Gumala-RWP
-interface*, Edges and timing budgets.
+in the top's DEF and LEF. Every switching input and output port has a buffer
+of its own between the pin and the logic, so the chip sees one known cell at
+each pin. The block routes signals on M2 to M7 and uses M8 and M9 for
+power. B0 moves no pin.
+
+
+Port budgets
+============
+
+The port budgets of each interface are specified in *Gumala-RWP interface*,
+Edges and timing budgets, and the partitions' budgets in *Gumala-RWP
+specification*, Partition port budgets. Inputs and outputs are timed against
+the mean arrival of core_clk (or noc_clk) at the level's registers, so a
+budget holds whatever the chip's clock latency to the block, as long as the
+chip balances core_clk to the block's port against its own registers by the
+top's insertion delay above.
+
+
+Revision B0
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Item
+     - A0
+     - B0
+   * - rwp_pred function
+     - a VALID victim is evicted when the incoming weight beats its score
+       by 1
+     - by 2, and no tile of the reference in its fine pass is evicted
+   * - rwp_top function
+     - STATUS bit 2 (FILL_STALL) reads 0
+     - FILL_STALL sets when the fill-request queue stays full for 16 cycles,
+       is reported in status packets and cleared by a configuration write
+   * - rwp_slice
+     - as built
+     - the A0 layout and views, unchanged
+   * - cells
+     - spare kits placed, inputs tied
+     - the same instances: the predictor rewires 6 spare gates of 2 kits,
+       the top 18 spare gates and 5 spare flops of 4 kits
+   * - layers
+     - as built
+     - every layer through M1 equal to A0 by layout XOR; only V1 and above
+       change on the rewired nets
+   * - pins, outline, clock tree, scan chains, supply grid
+     - as built
+     - unchanged
+   * - timing views
+     - as built
+     - rwp_pred's and rwp_top's rewritten from the B0 layouts, since the
+       rewired cones change their arcs; rwp_slice's are A0's
 
 
 Estimates
@@ -210,6 +314,6 @@ standard cells. The following figures rest on them and are estimates:
 - the SRAM read time (218 ps typical, 240 ps derated) and every timing path
   through a bank, a vector RAM or a reorder-buffer RAM, at SS and at FF,
 - the partitions' timing views, and with them all timing of the top,
-- the clock latencies and skew of the last routes,
+- the clock latencies and skew above,
 - the standard-cell power figures,
 - the macro power and the macros' share of IR drop.

@@ -1307,7 +1307,15 @@ CI runs on every landing:
 - early sign-off on the placed DEF of each level,
 - the floorplan check of each placed level (utilization, halos, pin sides,
   macro orientation, scan chains and routing layers),
-- the project's own target checks (``make checks``).
+- the project's own target checks (``make checks``),
+- revision B0: the patched bench and coverage at both changed levels, the
+  metal-only change on the routed A0 databases, its equivalence to the
+  patched RTL, the count of spares that each change uses and the layout XOR
+  through M1 (``make b0-bench``, ``b0-layout``, ``b0-equiv``, ``b0-checks``).
+
+``make signoff`` rebuilds both revisions from a clean checkout and runs the
+sign-off command on all five configurations (rwp_slice, rwp_pred, rwp_top,
+rwp_pred_b0, rwp_top_b0) with these checks.
 
 The project's own checks measure the targets that the sign-off command
 leaves out. Each is also run on a broken input and must fail on it.
@@ -1340,10 +1348,20 @@ leaves out. Each is also run on a broken input and must fail on it.
    * - four-state reset
      - rwp_top RTL
      - no valid or ready output unknown in the 200 cycles after reset
+   * - fill-wait bound
+     - rwp_top bench, independent and conflict runs
+     - no fill row waits longer than 47 cycles
+   * - spares used by B0
+     - rwp_pred, rwp_top
+     - at most 30 spare gates and flops for each change, no spare added or
+       removed, none of a used spare's inputs left on its tie net
+   * - layout XOR of A0 and B0
+     - rwp_pred, rwp_top GDS
+     - no difference on any layer through M1
 
 Coverage passes at every level, with at least 90% of lines and of branches.
-In the slice and the predictor fewer mutants are caught than the command's
-bars require, and the shortfall is listed as pending.
+In the ``make signoff`` run at 20fa529 the bench caught 29 of 30 mutants in
+the slice and in the predictor (18 and 19 of 20 in control logic).
 
 At the top the bench catches 26 of the 30 mutants of the command's draw over
 all modules and 14 of the 20 in control logic. The mutant that keeps bit 13 of
@@ -1386,105 +1404,22 @@ latency of 8. The four survivors change no output under any input that
 Results so far
 --------------
 
-The design is not signed off. No level has yet had a sign-off run that
-gives SIGNOFF PASS.
+Revision A0 is signed off. In one ``make signoff`` from a clean checkout at
+commit b0a318d the sign-off command gave SIGNOFF PASS at rwp_slice (setup
++1.2 ps at SS, hold +7.6 ps at FF), rwp_pred (+25.0 ps, +5.7 ps) and
+rwp_top (+14.7 ps, +5.4 ps, supply drop 1.54%), and every project check
+passed: across the hierarchy, flat setup +2.9 ps at SS and hold +5.2 ps at
+FF in both modes, core skew 87.3 ps at SS and 47.3 ps at FF; idle power
+5.6% of full load at TT; the fill-wait bound; scan, reset, SLVT, spares,
+channels and the floorplan of each level. Every memory has typical views
+only, so slack, skew and power are estimates.
 
-The predictor had a whole sign-off run on its routed layout, made before
-placement buffered every port. It passed 24 checks: lock, placement, grid,
-size, design, lvs, crossings, routing, macros, equiv, parasitics, slack,
-corners, rtl, exceptions, constrained, clocks, sdc, power (22.1 mW), bench,
-ir, coverage, gatesim and drc. It failed three:
+Revision B0 is built, proved equal to its patched RTL and XOR-clean through
+M1 at both changed levels, and rwp_pred_b0 gave SIGNOFF PASS in the same
+run. rwp_top_b0 is not signed off: its run was killed for want of memory
+while it stood beside the A0 top's run. Release 1.0 is not made: the
+release bars count only each design's own bench, and the top-level bench
+alone catches 19 of 30 mutants of the predictor and 17 of 30 of the slice.
+The README holds the table of targets and the run record
+``runs/signoff_closure.rst`` the details.
 
-- structure, because bits 59 to 50 of the forwarded stream words are read by
-  nothing. These bits are reserved in every packet type that reaches the
-  predictor, and they are now listed as allowed unread inputs.
-- electrical, because six input ports met logic without a buffer. Every
-  switching port is now buffered.
-- record, because no figures have been recorded yet.
-
-Its mutants stay open, with 19 of 30 caught and 10 of 20 control mutants
-caught. Neither fix has been checked by a whole run yet. The slice and the
-top have not had a whole sign-off run.
-
-The routed levels stand as follows on extracted parasitics at SS, taken from
-the run records *Repair of the partitions on extracted parasitics* and *Top
-route on the pipelined fill path*. Hold is met at SS and FF at every level.
-In the top the first call of detailed routing left 73 violations with shorts
-in one build and 138 in the next, and the further calls brought them to none.
-No level has been routed since the top's busy_hold register and the port
-buffers were added.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 70
-
-   * - Level
-     - Setup WNS
-     - Worst path
-   * - rwp_pred
-     - 26.0 ps
-     - met
-   * - rwp_slice
-     - -6.4 ps
-     - five endpoints behind lk_valid[2], whose trunk carries two hold
-       buffers from the clock tree
-   * - rwp_top
-     - -56.8 ps
-     - the root clock gate's enable from gated busy registers, routed before
-       busy_hold was added, and the read row outputs of u_read0 (-47.1 ps)
-
-The project's checks gave the figures below. All are within their limits.
-The SLVT, spare, channel, power, scan and reset figures come from the run
-record *Targets measured by the project checks*, whose levels predate the
-repair stage and were not routed against each other. The skew comes from the
-last routed build in *Top route on the pipelined fill path*.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Figure
-     - rwp_slice
-     - rwp_pred
-     - rwp_top
-   * - SLVT cells
-     - 11.2%
-     - 5.1%
-     - 12.5%
-   * - spare cells, share of cell area
-     - 2.51%
-     - 2.60%
-     - 2.52%
-   * - farthest cell from a kit
-     - 13.9 um
-     - 10.5 um
-     - 15.5 um, and 19.8 um in the last routed build
-   * - widest plain channel
-     -
-     -
-     - 4.32 um
-   * - scan chains
-     - 11, of 856 to 864 flops
-     - 6, of 833 to 838 flops
-     - 70, with the partitions' chains
-   * - core skew across the hierarchy
-     -
-     -
-     - 100.4 ps at SS, 70.0 ps at FF
-   * - idle over full-load standard-cell power
-     -
-     -
-     - 4.9% at TT
-   * - control outputs known after reset
-     -
-     -
-     - 12 of 12, in all 200 cycles
-
-In the last routed build the flat functional setup slack is -81.1 ps, on the
-read row outputs of u_read0. That build was timed in the shift mode with a
-bound of one core period on the crossings, which the reset ports' 3,000 ps
-input delay could not meet (-3,195.7 ps). The bound is now one shift period,
-and the shift mode has not been timed flat again. Every memory has typical
-views only, so the slack, skew and power figures are estimates. Static IR
-drop has been checked only in the predictor's run, and idle power only at
-TT.

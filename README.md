@@ -7,72 +7,95 @@ from the pool, a predictor turns candidate motion vectors into tile footprints
 and picks the tiles to fetch and to evict, and an AXI4 read master fills the
 pool. The block is implemented in ASAP7 at 1.2 GHz as three hardened levels:
 the window slice (rwp_slice, placed four times), the predictor (rwp_pred) and
-the top (rwp_top).
+the top (rwp_top). It comes in two revisions: A0, and B0, which changes the
+predictor's eviction rule and adds a fill-stall status bit by metal only, on
+the routed A0 databases (*Gumala-RWP interface*, Revision B0).
 
 ![Routed top level](doc/images/rwp_top.png)
 
-The picture is the routed top, drawn by `make readme-picture`.
+The picture is the routed A0 top, drawn by `make readme-picture`.
 
-The design is **not signed off**. Every level is synthesized, placed, routed
-and streamed to GDS at full size from the committed files by `make signoff`,
-which then runs the sign-off command on each level and the project's own
-checks. Its one run from a clean checkout (commit 5b44c19, `runs/signoff_first_pass.rst`)
-gave SIGNOFF PASS for rwp_pred and SIGNOFF FAIL for rwp_slice (hold at FF,
--1.1 ps, repaired at 071ce3f and passed again in a partial run) and rwp_top
-(clock slew at SS on 151 pins, supply drop 3.5%, and the slice's verdict).
-The open items stand in `signoff/pending` with their figures.
+## Status
 
-The RTL is frozen at commit 2aa0796: every layout since then is built from
-that RTL, and a later RTL change must name its reason from a report, a review
-finding or a failing test. Each level's die and core outline is derived in
-the specification's section on outlines.
+**A0 is signed off**: the sign-off command gave SIGNOFF PASS at rwp_slice
+(28 checks passed), rwp_pred (28) and rwp_top (29) in one `make signoff` from
+a clean checkout at commit b0a318d, and every project check passed, flat
+timing across the hierarchy among them (`runs/signoff_closure.rst`). The
+outline goals of the locked limits are met at every level.
+
+**B0 is not signed off.** It is built at both changed levels by metal-only
+scripts on the routed A0 databases, proved equal to the patched RTL, uses 6
+spare gates in the predictor and 18 spare gates and 5 spare flops in the top
+(at most 30 each), and its layout XOR against A0 is clean on every layer
+through M1. rwp_pred_b0 gave SIGNOFF PASS (29 checks, frozen included) in
+the same run. The sign-off run of rwp_top_b0 was killed for want of memory
+twice while it stood beside the A0 top's run, and a run of its own had not
+ended when this was written; its bench and coverage pass, and the checks
+that had ended before the kill (lock, size, structure, design, bench,
+placement, equiv) passed. B0's slice is A0's.
+
+**Release 1.0 is not made.** The release bars count only each design's own
+bench. For a partition that is the top-level bench at its instance, which
+alone catches 19 of 30 mutants in the predictor (10 of 20 in control logic)
+and 17 of 30 in the slice (16 of 20), against bars of 85% and 70%; the unit
+benches bring both to 29 of 30 in the normal runs but do not count at a
+release. The `--release` runs of rwp_pred and rwp_pred_b0 failed on that
+alone (at 20fa529, same layouts); those of the slice and both tops have not
+been run. `signoff/pending` is empty.
 
 ## Targets and measured results
 
-Measured in the `make signoff` run at commit 5b44c19 (8 threads), with the
-sign-off command, the project's own checks (`make checks`) and the
-testbench's workload run, unless a row names another run. Timing uses the
-SRAMs' typical views with a 10% derate, so every slack is an estimate.
+Measured in the `make -j2 signoff THREADS=7 SIGNOFF_JOBS=5` run from a clean
+checkout at commit b0a318d (record `runs/signoff_closure.rst`), with the
+sign-off command, the project's own checks (`make checks`, `make b0-checks`)
+and the testbench's workload run, unless a row names another run. Timing
+uses the SRAMs' typical views with a 10% derate, so every slack is an
+estimate. B0 columns are given where B0 changes the level; B0's slice is
+A0's.
 
-| Target | Limit | rwp_slice | rwp_pred | rwp_top | Met |
-|---|---|---|---|---|---|
-| Core clock, sign-off setup | 1.2 GHz (833.3 ps) | +7.8 ps | +20.7 ps | +4.5 ps | yes at each level |
-| Sign-off hold, worst corner | 0 ps | -1.1 ps (FF); +7.5 ps at 071ce3f (partial run) | +5.8 ps | +6.5 ps | slice only after 071ce3f |
-| Flat timing across the hierarchy | 0 ps | | | setup -35.4 ps (SS), hold +6.2 ps (FF) | no (pending) |
-| Core skew across the hierarchy | at most 120 ps | | | 97.0 ps (SS), 57.3 ps (FF) | yes |
-| Read rows per 1,000 cycles (workload) | at least 3,960 | | | 3,963 | yes |
-| Core cycles per installed tile (workload) | at most 10.0 | | | 9.8 | yes |
-| SLVT cells | at most 35% | 15.4% | 4.6% | 13.9% | yes |
-| Standard-cell utilization | 62% / 65% | 59.9% (2aa0796) | 61.8% (2aa0796) | (top: 25.1%) | below target |
-| Plain top channels | at most 12 um | | | 4.32 um | yes |
-| Idle over full-load standard-cell power | at most 15% | | | 5.6% (TT) | yes |
-| Spare cells | at least 2% of cell area | 2.64% | 2.57% | 2.29% | yes |
-| Farthest instance from a spare kit | 20 um | 11.0 um | 10.8 um | 16.9 um | yes |
-| Static IR drop | 1% partition, 2% top | passed | passed | 3.52% VDD, 3.49% VSS | no: top (pending) |
-| Clock and signal slew | sign-off limits | passed | passed | 151 pins over 320 ps at SS | no: top (pending) |
-| Router violations, unrouted nets | none | 0, 0 | 0, 0 | 0, 0 | yes |
-| Mutants caught | 85% of 30, 70% of 20 | passed | passed | 25 of 30 (83%) | no: top (pending) |
-| Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | estimates |
-| Sign-off | SIGNOFF PASS | FAIL (slack) | PASS | FAIL (electrical, ir, levels) | no |
+| Target | Limit | rwp_slice | rwp_pred | rwp_top | B0: rwp_pred | B0: rwp_top | Met |
+|---|---|---|---|---|---|---|---|
+| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +25.0 ps | +14.7 ps | +25.0 ps | not run | A0 yes |
+| Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +5.7 ps | +5.4 ps | +5.7 ps | not run | A0 yes |
+| Flat timing across the hierarchy, both modes | 0 ps | | | setup +2.9 ps (SS), hold +5.2 ps (FF) | | not run | A0 yes |
+| Core skew across the hierarchy | at most 120 ps | | | 87.3 ps (SS), 47.3 ps (FF) | | not run | A0 yes |
+| Read rows per 1,000 cycles (workload) | at least 3,960 | | | 3,963 | | 3,963 (bench) | yes |
+| Core cycles per installed tile (workload) | at most 10.0 | | | 9.8 | | 9.8 (bench) | yes |
+| Die area (outline goal) | 34,390 / 8,430 / 217,900 um2 | 34,180 | 8,326 | 217,804 | A0's | A0's | yes |
+| Standard-cell utilization of the free core (floorplan check) | 61 to 64% / 64 to 67% | 63.1% | 64.7% | (top: 25.3% in the flow) | A0's | A0's | yes |
+| SLVT cells | at most 35% | 23.3% | 5.3% | 11.6% | A0's cells | A0's cells | yes |
+| Plain top channels | at most 12 um | | | 4.32 um | | A0's | yes |
+| Idle over full-load standard-cell power (TT, flat) | at most 15% | | | 5.6% | | not measured | A0 yes |
+| Spare cells | at least 2% of cell area | 2.21% | 2.57% | 2.14% | | | yes |
+| Farthest instance from a spare kit | 20 um | 10.2 um | 10.2 um | 17.3 um | | | yes |
+| Spares used by the B0 change | at most 30 | | | | 6 gates | 18 gates, 5 flops | yes |
+| Layout XOR of A0 and B0 through M1 | no difference | | | | clean | clean | yes |
+| Static IR drop | 1% partition, 2% top | 0.57% | 0.40% | 1.54% VDD, 1.47% VSS | 0.40% | not run | A0 yes |
+| Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 233 ps) | 0 over (worst 209 ps) | 0 over | not run | A0 yes |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | not run | A0 yes |
+| Mutants caught, normal run | 85% of 30, 70% of 20 | 29, 18 | 29, 19 | 26, 14 | 29, 19 | not run | yes |
+| Mutants caught by the design's own bench (release bar) | 85% of 30, 70% of 20 | 17, 16 | 19, 10 | 26, 14 | 19, 10 | | no: partitions |
+| Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
+| Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | 20,303 | | estimates |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | not signed off | A0 yes, B0 no |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
-(`runs/banks.rst`), so the block holds 34 SRAM macros. Utilization stays under
-62% and 65% because the outlines allow 12% for the clock tree and repair and
-the layouts grew by about 8%. The locked limits' cell plans are about twice
-the specification's estimates. Revision B0 and its layout XOR have not been
-made. The table of runs is `runs/table.rst`; each run that decided something
-has its record beside it, and `runs/images` holds the routed levels.
+(`runs/banks.rst`), so the block holds 34 SRAM macros. The locked limits'
+cell plans are about twice the specification's estimates. The table of runs
+is `runs/table.rst`; each run that decided something has its record beside
+it, and `runs/images` holds the routed levels.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file (`common/` holds the package and the wrappers of SRAMs, clock gates and synchronizers) |
-| `tb/` | the self-checking testbench `rwp_tb` and the models of the macros and kit cells used in simulation |
+| `rtl/` | SystemVerilog RTL of A0, one module per file (`common/` holds the package and the wrappers of SRAMs, clock gates and synchronizers) |
+| `eco/` | revision B0: the RTL and testbench patches that make applies to a copy of A0's sources, and the make rules of B0 |
+| `tb/` | the self-checking testbench `rwp_tb`, the unit benches and the models of the macros and kit cells used in simulation |
 | `model/` | the Python reference model, its tests and the generator of `tests/cases/`; `model/murphi/` holds the protocol models |
-| `flow/` | constraints by level and mode (`flow/constraints/`) and the layout scripts by stage |
+| `flow/` | constraints by level and mode (`flow/constraints/`), the layout scripts by stage and the B0 metal-only scripts (`flow/b0/`) |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools, with their versions (`tools/README.rst`) |
-| `signoff/` | the sign-off configurations, the locked limits, the pending list and the project's own target checks (`signoff/checks/`) |
+| `signoff/` | the sign-off configurations of both revisions, the locked limits, the pending list and the project's own checks (`signoff/checks/`) |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs and the record of each run that decided something |
 
@@ -80,15 +103,18 @@ has its record beside it, and `runs/images` holds the routed levels.
 
 The tools that the project needs are the four in `tools/README.rst`, OpenROAD,
 KLayout, Verilator, Python 3 with pytest, rumur (for `make model`) and the
-sign-off command `signoff`, which judges the results. `build/` holds every
-generated file; one command rebuilds each result from the committed files.
+sign-off command `signoff`, which judges the results and is the project's
+sign-off. `build/` holds every generated file; one command rebuilds each
+result from the committed files.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: lock, design, bench and coverage at every level, mutants, the flow through routing at every level, equivalence, early sign-off, the floorplan check and the project's own target checks |
-| `make route` | every level from RTL to routed database, GDS and partition views |
-| `make signoff` | every level from a clean checkout to GDS, equivalence, the sign-off command on each level and the project's own checks |
-| `make equiv` | each level's last netlist proved equal to its RTL |
-| `make checks` | the targets that sign-off does not measure |
+| `bash .ci/run` | the test command of CI: lock, design, bench and coverage at every level, mutants, the flow through routing at every level, equivalence, early sign-off, the floorplan check, the project's own target checks, and B0's bench, layout, equivalence, spare count and layout XOR |
+| `make route` | every level of A0 from RTL to routed database, GDS and partition views |
+| `make signoff` | A0 and then B0 from a clean checkout, equivalence of both, the sign-off command on all five configurations and the project's own checks of both revisions (run it with `make -j2`) |
+| `make handoff` | the hand-off views of both revisions under `build/handoff` (see *Gumala-RWP integration notes*) |
+| `make equiv`, `make b0-equiv` | each level's last netlist proved equal to its RTL, for A0 and for B0 |
+| `make checks`, `make b0-checks` | the targets that sign-off does not measure, for A0 and for B0 |
+| `make b0-bench`, `make b0-layout` | B0's bench at both changed levels; B0's layouts from the routed A0 databases |
 | `make model` | the protocol models (outside CI) |
-| `signoff run signoff/LEVEL.toml` | a whole sign-off run of one level |
+| `signoff run signoff/NAME.toml` | a whole sign-off run of one configuration (rwp_slice, rwp_pred, rwp_top, rwp_pred_b0, rwp_top_b0) |
