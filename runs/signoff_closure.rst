@@ -138,3 +138,22 @@ not been read by sign-off.
 
 Hand-off views (``make handoff``, 2.5 minutes) built for both revisions at
 every level from this run's layouts.
+
+The B0 top alone
+----------------
+
+``signoff run signoff/rwp_top_b0.toml -j 5 --record`` on the third run's
+build, after the A0 top's run had ended. When this record was written it had
+passed every check that had ended but one::
+
+    FAIL  electrical   11 of 13 items passed, 3893 s
+            fail slew/func/SS: 3 pins over; worst spare_79_ao21x1_10/A1 0.352 ns (at most 0.32), spare_111_ao21x1_10/B 0.3501 ns (at most 0.32)
+            fail slew/shift/SS: 3 pins over; worst spare_79_ao21x1_10/A1 0.352 ns (at most 0.32), spare_111_ao21x1_10/B 0.3501 ns (at most 0.32)
+    PASS  slack        48 of 48 items passed, 3900 s
+
+The pins are inputs of spare gates that the fill-stall change rewired, on
+nets that an x1 spare gate drives from another kit. The metal-only script
+does not yet check the slew of the nets that it routes; a stronger spare of
+a nearer kit as driver, or a repeater from a spare buffer, is the fix still
+to be made.
+

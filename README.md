@@ -29,10 +29,15 @@ spare gates in the predictor and 18 spare gates and 5 spare flops in the top
 (at most 30 each), and its layout XOR against A0 is clean on every layer
 through M1. rwp_pred_b0 gave SIGNOFF PASS (29 checks, frozen included) in
 the same run. The sign-off run of rwp_top_b0 was killed for want of memory
-twice while it stood beside the A0 top's run, and a run of its own had not
-ended when this was written; its bench and coverage pass, and the checks
-that had ended before the kill (lock, size, structure, design, bench,
-placement, equiv) passed. B0's slice is A0's.
+twice while it stood beside the A0 top's run. A run of its own, begun after
+the A0 top's at b0a318d, fails electrical: 3 pins over the 320 ps slew limit
+at SS in both modes (worst spare_79_ao21x1_10/A1 at 352 ps and
+spare_111_ao21x1_10/B at 350 ps), inputs of rewired spare gates on nets
+that an x1 spare drives from another kit. Its other checks that had ended
+when this was written passed: lock, size, structure, design, bench, equiv,
+frozen, rtl, gatesim, mutants (26 of 30), grid, lvs, power, macros,
+parasitics, slack (48 of 48) and corners; ir, drc and the rest had not
+ended. B0's slice is A0's.
 
 **Release 1.0 is not made.** The release bars count only each design's own
 bench. For a partition that is the top-level bench at its instance, which
@@ -55,7 +60,7 @@ A0's.
 
 | Target | Limit | rwp_slice | rwp_pred | rwp_top | B0: rwp_pred | B0: rwp_top | Met |
 |---|---|---|---|---|---|---|---|
-| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +25.0 ps | +14.7 ps | +25.0 ps | not run | A0 yes |
+| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +25.0 ps | +14.7 ps | +25.0 ps | slack passed (run of its own) | A0 yes |
 | Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +5.7 ps | +5.4 ps | +5.7 ps | not run | A0 yes |
 | Flat timing across the hierarchy, both modes | 0 ps | | | setup +2.9 ps (SS), hold +5.2 ps (FF) | | not run | A0 yes |
 | Core skew across the hierarchy | at most 120 ps | | | 87.3 ps (SS), 47.3 ps (FF) | | not run | A0 yes |
@@ -71,13 +76,13 @@ A0's.
 | Spares used by the B0 change | at most 30 | | | | 6 gates | 18 gates, 5 flops | yes |
 | Layout XOR of A0 and B0 through M1 | no difference | | | | clean | clean | yes |
 | Static IR drop | 1% partition, 2% top | 0.57% | 0.40% | 1.54% VDD, 1.47% VSS | 0.40% | not run | A0 yes |
-| Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 233 ps) | 0 over (worst 209 ps) | 0 over | not run | A0 yes |
+| Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 233 ps) | 0 over (worst 209 ps) | 0 over | 3 pins over at SS (352 ps), run of its own | A0 yes, B0 top no |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | not run | A0 yes |
 | Mutants caught, normal run | 85% of 30, 70% of 20 | 29, 18 | 29, 19 | 26, 14 | 29, 19 | not run | yes |
 | Mutants caught by the design's own bench (release bar) | 85% of 30, 70% of 20 | 17, 16 | 19, 10 | 26, 14 | 19, 10 | | no: partitions |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
 | Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | 20,303 | | estimates |
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | not signed off | A0 yes, B0 no |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | not signed off (electrical) | A0 yes, B0 no |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
 (`runs/banks.rst`), so the block holds 34 SRAM macros. The locked limits'
