@@ -13,8 +13,8 @@ B0), the floorplan and budgets in *Gumala-RWP specification*.
 Revision A0 is signed off: the sign-off command gave SIGNOFF PASS at
 rwp_slice, rwp_pred and rwp_top in the ``make signoff`` run at b0a318d.
 Revision B0 is not signed off: rwp_pred_b0 gave SIGNOFF PASS in that run,
-while the sign-off run of rwp_top_b0 was killed for want of memory and has
-not been made whole. Release 1.0 has not been made. The README gives the
+while the sign-off run of rwp_top_b0 fails electrical on the slew of 3
+inputs of rewired spare gates (up to 352 ps at SS against 320 ps). Release 1.0 has not been made. The README gives the
 figures and what is open.
 
 

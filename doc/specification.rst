@@ -1416,8 +1416,9 @@ only, so slack, skew and power are estimates.
 
 Revision B0 is built, proved equal to its patched RTL and XOR-clean through
 M1 at both changed levels, and rwp_pred_b0 gave SIGNOFF PASS in the same
-run. rwp_top_b0 is not signed off: its run was killed for want of memory
-while it stood beside the A0 top's run. Release 1.0 is not made: the
+run. rwp_top_b0 is not signed off: its run of its own fails electrical on the
+slew of 3 inputs of rewired spare gates (up to 352 ps at SS against
+320 ps), nets that an x1 spare drives from another kit. Release 1.0 is not made: the
 release bars count only each design's own bench, and the top-level bench
 alone catches 19 of 30 mutants of the predictor and 17 of 30 of the slice.
 The README holds the table of targets and the run record
