@@ -11,7 +11,7 @@ BLOCK_GDS_B0_rwp_top := build/rwp_slice/final.gds $(B0_DIR)/rwp_pred/final.gds
 BLOCK_LIBS_B0_rwp_top := build/rwp_slice/rwp_slice_ss.lib $(B0_DIR)/rwp_pred/rwp_pred_ss.lib
 BLOCK_FAST_LIBS_B0_rwp_top := build/rwp_slice/rwp_slice_ff.lib $(B0_DIR)/rwp_pred/rwp_pred_ff.lib
 B0_VIEWS_rwp_top := $(CORNERS:%=$(B0_DIR)/rwp_pred/rwp_pred_%.lib)
-B0_INPUTS_rwp_top := $(B0_DIR)/rwp_pred/final.gds
+B0_INPUTS_rwp_top := build/rwp_slice/final.gds $(B0_DIR)/rwp_pred/final.gds
 
 .PHONY: b0-synth b0-layout b0-equiv b0-checks b0-signoff
 
@@ -62,7 +62,8 @@ B0_BAD_CASES := \
   "b0_spares/rwp_top/used b0_spares.py --level rwp_top --most 10" \
   "xor/rwp_pred/M1 xor.py --level rwp_pred --shift-one-m1"
 
-b0-checks: $(B0_LEVELS:%=$(B0_DIR)/%/final.gds)
+# the XOR reads the A0 layouts too, which a flow that stops at the routed database has not streamed
+b0-checks: $(B0_LEVELS:%=$(B0_DIR)/%/final.gds) $(B0_LEVELS:%=build/%/final.gds)
 	@mkdir -p $(B0_DIR)/checks/bad
 	@failed=""; \
 	python3 signoff/checks/b0_spares.py --reach > $(B0_DIR)/checks/b0_spares.log 2>&1 || failed="$$failed b0_spares"; \
