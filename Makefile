@@ -164,6 +164,7 @@ route_check = awk -v level=$(1) -v summary=build/$(1)/reports/route_summary.txt 
     print "FAIL  " level " " item " " value; failed = 1 } \
   $$1 == "unrouted_nets" && $$2 > 0 { judge("unrouted_nets", $$2) } \
   $$1 == "router_drc" && $$2 > 0 { judge("router_drc", $$2) } \
+  $$1 ~ /^(slew|capacitance)_violations$$/ && $$2 > 0 { judge($$1, $$2) } \
   $$1 ~ /^(ss_setup|ss_hold|ff_hold)_wns_ps$$/ && $$2 < 0 { judge($$1, $$2) } \
   END { if (!failed) print "PASS  " level " routed"; exit failed }' \
   $(PENDING) build/$(1)/reports/route_summary.txt

@@ -85,6 +85,8 @@ puts $summary "rerouted_nets [dict size $touched]"
 puts $summary "antennas $antennas"
 puts $summary "router_drc $drc_count"
 puts $summary "unrouted_nets $unrouted"
+puts $summary "slew_violations [sta::max_slew_violation_count]"
+puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
 close $summary
 puts $eco_log [format "final: ss setup %.1f hold %.1f, ff hold %.1f ps, %d router violations, %d unrouted" \
   [corner_slack ss max] [corner_slack ss min] [corner_slack ff min] $drc_count $unrouted]

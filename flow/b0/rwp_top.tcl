@@ -75,7 +75,10 @@ reconnect [$full_flop findITerm D] $full_next
 set low_pair [spare_gate NOR2x1 {*}$at b0_stall_low_pair [list A $stall_low(0) B $stall_low(1)]]
 set high_pair [spare_gate NOR2x1 {*}$at b0_stall_high_pair [list A $stall_low(2) B $stall_low(3)]]
 set not_top [spare_gate NAND2x1 {*}$at b0_stall_not_top [list A $low_pair B $high_pair]]
-set fill_stall [spare_gate NOR2x1 {*}$at b0_fill_stall [list A $full_low B $not_top]]
+set fill_stall_gate [spare_gate NOR2x1 {*}$at b0_fill_stall_gate [list A $full_low B $not_top]]
+
+# a NOR2x1 pulls up too slowly for the branch to the status register: a spare buffer drives the net
+set fill_stall [repeater $fill_stall_gate {*}[center [[driver $fill_stall_gate] getInst]] b0_fill_stall]
 set full_high [spare_gate INVx1 {*}$at b0_full [list A $full_low]]
 set next(0) [spare_gate AO21x1 {*}$at b0_stall_next_0 [list A1 $full_high A2 $stall_low(0) B $fill_stall]]
 set carry(1) [spare_gate XOR2x1 {*}$at b0_stall_sum_1 [list A $stall_low(0) B $stall_low(1)]]
