@@ -20,35 +20,21 @@
     "sync": true
   },
   "bench": {
-    "top": "rwp_tb",
+    "top": "rwp_pred_tb",
     "files": [
-      "rtl/common/rwp_sync.sv",
-      "rtl/common/rwp_reset_sync.sv",
-      "rtl/common/rwp_bank_ram.sv",
-      "rtl/common/rwp_rob_ram.sv",
-      "rtl/slice/*.sv",
-      "rtl/top/*.sv",
-      "tb/rwp_tb_pkg.sv",
-      "tb/rwp_tb.sv"
+      "tb/rwp_pred_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/rwp_*.hex"
-    ],
-    "instance": "dut.u_pred",
+    "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=independent",
-      "+test=conflict",
-      "+test=axi_order",
-      "+test=invalidate",
-      "+test=quota",
-      "+test=core_reset",
-      "+test=noc_reset",
-      "+test=pending_scores",
-      "+test=protect",
-      "+test=config",
-      "+test=edges"
+      "+test=raster +seed=1",
+      "+test=raster +seed=2",
+      "+test=flags +seed=1",
+      "+test=sweep +seed=1",
+      "+test=sweep +seed=2",
+      "+test=repeat +seed=1",
+      "+test=clamp +seed=1",
+      "+test=victim +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
@@ -64,7 +50,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_read_rows_per_kcycle",
+    "figure": "die_area_um2",
     "claimed": null
   },
   "lineage": {

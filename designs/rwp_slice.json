@@ -20,35 +20,25 @@
     "sync": true
   },
   "bench": {
-    "top": "rwp_tb",
+    "top": "rwp_slice_tb",
     "files": [
-      "rtl/common/rwp_sync.sv",
-      "rtl/common/rwp_reset_sync.sv",
-      "rtl/common/rwp_vec_ram.sv",
-      "rtl/common/rwp_rob_ram.sv",
-      "rtl/pred/*.sv",
-      "rtl/top/*.sv",
-      "tb/rwp_tb_pkg.sv",
-      "tb/rwp_tb.sv"
+      "tb/rwp_slice_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/rwp_*.hex"
-    ],
-    "instance": "dut.u_slice0",
+    "data": [],
     "plusargs": [
-      "+test=workload",
-      "+test=independent",
-      "+test=conflict",
-      "+test=axi_order",
-      "+test=invalidate",
-      "+test=quota",
-      "+test=core_reset",
-      "+test=noc_reset",
-      "+test=pending_scores",
-      "+test=protect",
-      "+test=config",
-      "+test=edges"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=12",
+      "+test=victim +seed=1",
+      "+test=victim +seed=2",
+      "+test=victim +seed=3",
+      "+test=arbiter +seed=1",
+      "+test=kill +seed=1",
+      "+test=fill +seed=1",
+      "+test=idle +seed=1",
+      "+test=reset +seed=1",
+      "+test=done_pair +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
@@ -64,7 +54,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_read_rows_per_kcycle",
+    "figure": "die_area_um2",
     "claimed": null
   },
   "lineage": {

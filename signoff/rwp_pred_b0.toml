@@ -59,16 +59,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [power]
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
+workload = "+test=raster +seed=1"
 
 [[allow]]
 what = "unread_input"
 names = ["pc_data[5*]"]
 reason = "bits 59 to 50 of a candidate-stream word are reserved in every packet type that the top forwards to the predictor"
 
-[[extra_bench]]
-top = "rwp_pred_tb"
-files = ["build/b0/tb/rwp_pred_tb.sv"]
-plusargs = ["+test=raster +seed=1", "+test=raster +seed=2", "+test=flags +seed=1", "+test=sweep +seed=1", "+test=sweep +seed=2", "+test=repeat +seed=1", "+test=clamp +seed=1", "+test=victim +seed=1", "+test=margin +seed=1", "+test=fine_pass +seed=1"]

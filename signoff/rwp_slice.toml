@@ -52,11 +52,4 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [power]
-workload = "test=workload"
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
-
-[[extra_bench]]
-top = "rwp_slice_tb"
-files = ["tb/rwp_slice_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=12", "+test=victim +seed=1", "+test=victim +seed=2", "+test=victim +seed=3", "+test=arbiter +seed=1", "+test=kill +seed=1", "+test=fill +seed=1", "+test=idle +seed=1", "+test=reset +seed=1", "+test=done_pair +seed=1"]
+workload = "+test=random +seed=2"
