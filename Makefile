@@ -312,6 +312,30 @@ signoff-run-rwp_top: signoff-run-rwp_pred signoff-run-rwp_slice
 # top's run was killed for want of memory each time it stood beside the A0 top's
 signoff-run-rwp_top_b0: signoff-run-rwp_pred_b0 signoff-run-rwp_slice signoff-run-rwp_top
 
+# the release bars on every configuration, after make signoff has passed and its figures are
+# committed in runs/signoff.csv, which a release compares and cannot write. The tops read their
+# partitions' verdicts from build/signoff, and run one after the other as above
+.PHONY: release release-runs $(SIGNOFF_CONFIGS:%=release-run-%)
+release:
+	@rm -f $(SIGNOFF_CONFIGS:%=build/release-%.status)
+	@$(MAKE) --no-print-directory release-runs; failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  [ "$$(cat build/release-$$config.status 2>/dev/null)" = 0 ] || failed="$$failed $$config"; \
+	done; \
+	[ -z "$$failed" ] || { echo "make release: failed:$$failed"; false; }
+
+release-runs: $(SIGNOFF_CONFIGS:%=release-run-%)
+
+define release_run
+release-run-$(1):
+	@mkdir -p build/release
+	@status=0; signoff run signoff/$(1).toml --release -j $(SIGNOFF_JOBS) --out build/release/$(1) \
+	  > build/release-$(1).log 2>&1 || status=$$$$?; \
+	echo $$$$status > build/release-$(1).status; echo "$(1): $$$$(tail -n 1 build/release-$(1).log)"
+endef
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval $(call release_run,$(config))))
+release-run-rwp_top_b0: release-run-rwp_top
+
 # the README's small picture of the routed top (committed, drawn by flow/pictures.tcl)
 .PHONY: readme-picture
 readme-picture: build/rwp_top/final.def
