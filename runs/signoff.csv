@@ -1,13 +1,5 @@
 name,figure,value
-rwp_pred,bench_cycles,7876
-rwp_pred,bench_fill_cycles_per_tile,9.8
-rwp_pred,bench_idle_end_ns,6527
-rwp_pred,bench_idle_start_ns,5527
-rwp_pred,bench_independent_fill_cycles_per_tile,10
-rwp_pred,bench_independent_read_rows_per_kcycle,3953
-rwp_pred,bench_load_end_ns,5065
-rwp_pred,bench_load_start_ns,2458
-rwp_pred,bench_read_rows_per_kcycle,3963
+rwp_pred,bench_cycles,34806
 rwp_pred,cell_area_um2,3728.32
 rwp_pred,core_area_um2,7555.94
 rwp_pred,die_area_um2,8325.76
@@ -15,20 +7,12 @@ rwp_pred,excepted_endpoints,12
 rwp_pred,exceptions,4
 rwp_pred,hold_slack_ns,0.005736
 rwp_pred,period_ns,0.8333
-rwp_pred,power_mw,22.0887
+rwp_pred,power_mw,23.5042
 rwp_pred,setup_slack_ns,0.024998
 rwp_pred,synth_cells,20167
 rwp_pred,timed_endpoints,20444
 rwp_pred,wire_length_um,121514
-rwp_pred_b0,bench_cycles,7884
-rwp_pred_b0,bench_fill_cycles_per_tile,9.8
-rwp_pred_b0,bench_idle_end_ns,6534
-rwp_pred_b0,bench_idle_start_ns,5533
-rwp_pred_b0,bench_independent_fill_cycles_per_tile,10
-rwp_pred_b0,bench_independent_read_rows_per_kcycle,3953
-rwp_pred_b0,bench_load_end_ns,5065
-rwp_pred_b0,bench_load_start_ns,2458
-rwp_pred_b0,bench_read_rows_per_kcycle,3963
+rwp_pred_b0,bench_cycles,24423
 rwp_pred_b0,cell_area_um2,3728.32
 rwp_pred_b0,core_area_um2,7555.94
 rwp_pred_b0,die_area_um2,8325.76
@@ -36,20 +20,12 @@ rwp_pred_b0,excepted_endpoints,12
 rwp_pred_b0,exceptions,4
 rwp_pred_b0,hold_slack_ns,0.005747
 rwp_pred_b0,period_ns,0.8333
-rwp_pred_b0,power_mw,22.0888
+rwp_pred_b0,power_mw,23.4665
 rwp_pred_b0,setup_slack_ns,0.024959
 rwp_pred_b0,synth_cells,20303
 rwp_pred_b0,timed_endpoints,20444
 rwp_pred_b0,wire_length_um,121662
-rwp_slice,bench_cycles,7876
-rwp_slice,bench_fill_cycles_per_tile,9.8
-rwp_slice,bench_idle_end_ns,6527
-rwp_slice,bench_idle_start_ns,5527
-rwp_slice,bench_independent_fill_cycles_per_tile,10
-rwp_slice,bench_independent_read_rows_per_kcycle,3953
-rwp_slice,bench_load_end_ns,5065
-rwp_slice,bench_load_start_ns,2458
-rwp_slice,bench_read_rows_per_kcycle,3963
+rwp_slice,bench_cycles,12700
 rwp_slice,cell_area_um2,12659.3
 rwp_slice,core_area_um2,32584.6
 rwp_slice,die_area_um2,34180.2
@@ -57,7 +33,7 @@ rwp_slice,excepted_endpoints,22
 rwp_slice,exceptions,4
 rwp_slice,hold_slack_ns,0.007649
 rwp_slice,period_ns,0.8333
-rwp_slice,power_mw,81.969
+rwp_slice,power_mw,88.4044
 rwp_slice,setup_slack_ns,0.001185
 rwp_slice,synth_cells,76313
 rwp_slice,timed_endpoints,45832
