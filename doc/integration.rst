@@ -12,10 +12,11 @@ B0), the floorplan and budgets in *Gumala-RWP specification*.
 
 Revision A0 is signed off: the sign-off command gave SIGNOFF PASS at
 rwp_slice, rwp_pred and rwp_top in the ``make signoff`` run at b0a318d.
-Revision B0 is not signed off: rwp_pred_b0 gave SIGNOFF PASS in that run,
-while the sign-off run of rwp_top_b0 fails electrical on the slew of 3
-inputs of rewired spare gates (up to 352 ps at SS against 320 ps). Release 1.0 has not been made. The README gives the
-figures and what is open.
+Revision B0 is not yet signed off: rwp_pred_b0 gives SIGNOFF PASS, and
+rwp_top_b0, whose fill-stall net now has a spare buffer as its driver, has
+passed every sign-off check that ended in its last run, which a full build
+disk stopped. Release 1.0 has not been made. The README gives the figures
+and what is open.
 
 
 Levels and views
@@ -290,7 +291,7 @@ Revision B0
    * - cells
      - spare kits placed, inputs tied
      - the same instances: the predictor rewires 6 spare gates of 2 kits,
-       the top 18 spare gates and 5 spare flops of 4 kits
+       the top 19 spare gates and 5 spare flops of 4 kits
    * - layers
      - as built
      - every layer through M1 equal to A0 by layout XOR; only V1 and above

@@ -1360,8 +1360,13 @@ leaves out. Each is also run on a broken input and must fail on it.
      - no difference on any layer through M1
 
 Coverage passes at every level, with at least 90% of lines and of branches.
-In the ``make signoff`` run at 20fa529 the bench caught 29 of 30 mutants in
-the slice and in the predictor (18 and 19 of 20 in control logic).
+Each partition's own bench is its unit bench (rwp_slice_tb, rwp_pred_tb),
+whose sustained run also gives the partition's power; the top-level bench
+runs the partitions in place as part of the top. In the sign-off runs at
+50e101b the unit benches caught 29 of 30 mutants in the predictor (18 of 20
+in control logic), 29 of 30 in the B0 predictor (19 of 20) and 28 of 30 in
+the slice (18 of 20). Their survivors are listed in the run record
+``runs/release.rst`` and have not been analysed further.
 
 At the top the bench catches 26 of the 30 mutants of the command's draw over
 all modules and 14 of the 20 in control logic. The mutant that keeps bit 13 of
@@ -1415,12 +1420,13 @@ channels and the floorplan of each level. Every memory has typical views
 only, so slack, skew and power are estimates.
 
 Revision B0 is built, proved equal to its patched RTL and XOR-clean through
-M1 at both changed levels, and rwp_pred_b0 gave SIGNOFF PASS in the same
-run. rwp_top_b0 is not signed off: its run of its own fails electrical on the
-slew of 3 inputs of rewired spare gates (up to 352 ps at SS against
-320 ps), nets that an x1 spare drives from another kit. Release 1.0 is not made: the
-release bars count only each design's own bench, and the top-level bench
-alone catches 19 of 30 mutants of the predictor and 17 of 30 of the slice.
-The README holds the table of targets and the run record
-``runs/signoff_closure.rst`` the details.
+M1 at both changed levels, and rwp_pred_b0 gives SIGNOFF PASS. The slew miss
+of rwp_top_b0 in that run (352 ps at SS on the fill-stall net, which a spare
+NOR2x1 drove) is mended by a spare buffer on the net. Its next run of its own
+passed every check that ended, electrical (worst 209.7 ps) and slack among
+them, before the build disk filled and stopped it, so rwp_top_b0 is not yet
+signed off. Release 1.0 is not made: the partitions pass the release bars
+with their unit benches as their own benches, and the two tops' release runs
+have not been completed. The README holds the table of targets and the run
+records ``runs/signoff_closure.rst`` and ``runs/release.rst`` the details.
 

@@ -154,6 +154,7 @@ passed every check that had ended but one::
 The pins are inputs of spare gates that the fill-stall change rewired, on
 nets that an x1 spare gate drives from another kit. The metal-only script
 does not yet check the slew of the nets that it routes; a stronger spare of
-a nearer kit as driver, or a repeater from a spare buffer, is the fix still
-to be made.
+a nearer kit as driver, or a repeater from a spare buffer, was the fix to
+be made. The record ``release`` describes the spare buffer that now drives
+the net.
 

@@ -35,7 +35,11 @@ closure_outlines_ir  rwp_top   GDS            26.3     0.0       7.9       1,715
 signoff_closure      rwp_slice GDS            0.0      0.0       7.8       113       0     12,659    b0a318d
 signoff_closure      rwp_pred  GDS            23.8     0.0       6.2       1         0     3,728     b0a318d
 signoff_closure      rwp_top   GDS            13.9     0.0       8.4       1,734     0     15,462    b0a318d
+release              rwp_top   B0 GDS         13.9     0.0       8.4       n/a       0     15,462    b4d3db2
 ==================== ========= ============== ======== ========= ======== ========= ===== ========= =======
+
+The ``release`` row is the B0 top's metal-only stage after its slew fix;
+its area is that of A0, since B0 adds no instance.
 
 The top's spine was 47.52 um in the first two runs and 84.24 um after.
 The global route of the top in ``top_spine_congestion`` failed, so its

@@ -1,0 +1,169 @@
+B0 top slew, partition benches and release runs
+===============================================
+
+These runs follow the closing sign-off (``signoff_closure``). They mend the
+slew miss that kept the B0 top from sign-off, make each partition's unit
+bench its own bench so that the release bars can be met, and run the release
+bars.
+
+CI's B0 stage
+-------------
+
+CI at 56b9c47 failed in its B0 stage after 20 minutes::
+
+    FAIL  rwp_top: no layout build/rwp_slice/final.gds
+    make: *** [eco/b0_layout.mk:43: build/b0/rwp_top/final.gds] Error 1
+
+CI's flow stops at the routed database, so the A0 layouts that the B0 top's
+GDS merge and the layout XOR read were never streamed. Since 5497189 the B0
+top's GDS depends on the slice's A0 GDS, and the B0 checks on the A0 GDS of
+both changed levels, so make streams them when they are missing. A full
+replica of CI (``.ci/run`` on a clean clone at e4cce16, empty HOME) then
+passed every step in 23.5 minutes (``19 passed, 0 failed``), the B0 stage in
+886 s.
+
+Slew of the B0 top's fill-stall net
+-----------------------------------
+
+The B0 top's run of its own failed electrical on 3 pins over the 320 ps slew
+limit at SS. All were loads of one net, b0_fill_stall, the fill-stall term
+that a spare NOR2x1 of kit 106 drove to the stall counter's AO21 gates in
+kits 107 and 111 and, 77 um away, to the status register's AO21 in kit 79.
+A NOR2x1 pulls up through two series PMOS devices and cannot drive that
+branch. The flow's own report at its 280 ps limit showed the same four pins
+(the driver's output among them) at 353 to 356 ps.
+
+The B0 top script now drives the net through the spare BUFx2 of kit 106
+(``repeater`` in the B0 procedures), and the metal-only stage writes the
+count of slew and capacitance violators into its route summary, which
+fails the stage when either is not zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - B0 top, metal-only stage
+     - before (b0a318d)
+     - after (b4d3db2)
+   * - spares used
+     - 18 gates, 5 flops
+     - 19 gates, 5 flops
+   * - nets routed again
+     - 35
+     - 36
+   * - slew violators at 280 ps (flow)
+     - 4, worst 356 ps
+     - 0
+   * - setup at SS, hold at SS and FF (flow)
+     - +13.9, +27.4, +8.4 ps
+     - +13.9, +27.4, +8.4 ps
+
+The B0 top's sign-off run of its own at 50e101b (``signoff run
+signoff/rwp_top_b0.toml --record -j 5``, alone beside the partitions'
+release runs) passed every check that ended, 22 of them, among them::
+
+    PASS  frozen       8 of 8 items passed, 578 s
+    PASS  mutants      2 of 2 items passed, 2152 s
+    PASS  electrical   13 of 13 items passed, 3884 s
+    PASS  slack        48 of 48 items passed, 3890 s
+    PASS  power        4 of 4 items passed, 4414 s
+    PASS  drc          3 of 3 items passed, 5012 s
+
+The worst slew at SS is now 209.7 ps, at spare_111_aoi22x1_6/B1, and the
+design's own bench caught 26 of 30 mutants (86.7%). The run then stopped
+with ``OSError: [Errno 28] No space left on device`` in sdc, constrained,
+exceptions and clocks, once the build disk had filled with the output of
+older runs and a hand-off build, before ir, routing, levels, goals and
+record had ended. Old build folders were removed and the run was started
+again.
+
+Partition benches
+-----------------
+
+At a release only a design's own bench counts toward the mutant bars. The
+partitions' own bench was the top-level testbench at their instance, which
+caught too few of their mutants. The unit benches ``rwp_pred_tb`` and
+``rwp_slice_tb``, until then extra benches, are now the partitions' own
+benches (aea4e99). Their sustained runs give the partitions' power: the
+predictor's raster run at full rate (``+test=raster +seed=1``) and the
+slice's random run with 70% lookups (``+test=random +seed=2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Own bench
+     - rwp_pred
+     - rwp_slice
+     - rwp_pred_b0
+   * - top-level bench at the instance (b0a318d)
+     - 19 of 30, 10 of 20
+     - 17 of 30, 16 of 20
+     - 19 of 30, 10 of 20
+   * - unit bench (this run)
+     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+   * - lines, branches (unit bench)
+     - 99.4%, 99.2%
+     - 100.0%, 99.2%
+     - 99.4%, 99.2%
+   * - power, top-level workload
+     - 22.1 mW
+     - 82.0 mW
+     - 22.1 mW
+   * - power, unit workload
+     - 23.5 mW
+     - 88.4 mW
+     - 23.5 mW
+
+The survivors are the predictor's clock-enable term ``pin_valid`` (stuck at
+1 in ``!rst_n || pin_valid``), the fill-request credit in ``pin_valid``,
+and ``|hold_held`` in the allocator's busy term, and in the slice a
+constant bit of the fill pool's age update, the protect term of directory
+entry 56, ``fp_valid`` as the condition of the footprint reference
+register, and bit 9 of the fill pool's forced mask in the age update.
+
+The top counts each partition copy with its own run's power, so the top's
+power moves with the unit workloads, by about 27 mW on 452 mW. The figures
+of the three partitions were recorded at 50e101b, from their normal runs
+(SIGNOFF PASS, 28, 28 and 29 checks).
+
+Release runs
+------------
+
+``signoff run CONFIG --release`` at 50e101b, after the normal runs whose
+figures that commit records:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Configuration
+     - Verdict
+     - Notes
+   * - rwp_pred
+     - SIGNOFF PASS (29 passed)
+     - release bars met, record compared
+   * - rwp_slice
+     - SIGNOFF PASS (29 passed)
+     - release bars met, record compared
+   * - rwp_pred_b0
+     - SIGNOFF PASS (30 passed)
+     - release bars met, frozen and record compared
+   * - rwp_top
+     - killed
+     - the run (at 56b9c47 on b0a318d's layouts, with the partitions'
+       earlier runs) ran out of memory after 75 minutes, while a replica
+       of CI ran beside it; lock, size, structure, design, bench, equiv,
+       coverage, crossings, rtl, gatesim, lvs, mutants, grid, electrical,
+       parasitics, slack, corners and placement had passed
+   * - rwp_top_b0
+     - not run
+     - a release run compares the record, so it waits for the normal run
+
+A release run cannot record, and each top's run takes about two hours
+alone, since two tops' runs side by side, or a top's beside CI's flow, run
+out of memory. Release 1.0 therefore waits for the release runs of both
+tops. Before them the A0 top's figures must be recorded again, since its
+power counts the partitions' new workloads.
