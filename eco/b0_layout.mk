@@ -76,6 +76,12 @@ b0-checks: $(B0_LEVELS:%=$(B0_DIR)/%/final.gds) $(B0_LEVELS:%=build/%/final.gds)
 	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$item " $(B0_DIR)/checks/bad/$$name.log; then echo "fails as it should: $$item on $$*"; \
 	  else echo "FAIL  passes a broken input: $$*"; failed="$$failed bad-$$name"; fi; \
 	done; \
+	mkdir -p $(B0_DIR)/checks/bad/route/reports; \
+	cp tests/cases/route/slew_summary.txt $(B0_DIR)/checks/bad/route/reports/route_summary.txt; \
+	$(call route_check,b0/checks/bad/route) > $(B0_DIR)/checks/bad/route.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL  b0/checks/bad/route slew_violations 4" $(B0_DIR)/checks/bad/route.log; \
+	then echo "fails as it should: routed check on a summary with 4 slew violators"; \
+	else echo "FAIL  passes a broken input: routed check on a summary with 4 slew violators"; failed="$$failed bad-route"; fi; \
 	[ -z "$$failed" ] || { echo "b0-checks: failed:$$failed"; false; }
 
 # sign-off of both changed levels, the predictor first since the top's B0 layout holds it
