@@ -36,7 +36,10 @@ branch. The flow's own report at its 280 ps limit showed the same four pins
 The B0 top script now drives the net through the spare BUFx2 of kit 106
 (``repeater`` in the B0 procedures), and the metal-only stage writes the
 count of slew and capacitance violators into its route summary, which
-fails the stage when either is not zero.
+fails the stage when either is not zero. ``make b0-checks`` runs that
+judgement on a summary with 4 slew violators and fails it as it should
+(``fails as it should: routed check on a summary with 4 slew violators``,
+at 6856f75, with the spare count and the XOR still passing).
 
 .. list-table::
    :header-rows: 1
