@@ -1422,10 +1422,10 @@ only, so slack, skew and power are estimates.
 Revision B0 is built, proved equal to its patched RTL and XOR-clean through
 M1 at both changed levels, and rwp_pred_b0 gives SIGNOFF PASS. The slew miss
 of rwp_top_b0 in that run (352 ps at SS on the fill-stall net, which a spare
-NOR2x1 drove) is mended by a spare buffer on the net. Its next run of its own
-passed every check that ended, electrical (worst 209.7 ps) and slack among
-them, before the build disk filled and stopped it, so rwp_top_b0 is not yet
-signed off. Release 1.0 is not made: the partitions pass the release bars
+NOR2x1 drove) is mended by a spare buffer on the net. Its last run of its
+own passed 29 checks, electrical (worst 209.7 ps) and slack among them, and
+failed levels alone, since the B0 predictor's GDS had been streamed again
+after the predictor's own run, so rwp_top_b0 is not yet signed off. Release 1.0 is not made: the partitions pass the release bars
 with their unit benches as their own benches, and the two tops' release runs
 have not been completed. The README holds the table of targets and the run
 records ``runs/signoff_closure.rst`` and ``runs/release.rst`` the details.

@@ -78,7 +78,29 @@ with ``OSError: [Errno 28] No space left on device`` in sdc, constrained,
 exceptions and clocks, once the build disk had filled with the output of
 older runs and a hand-off build, before ir, routing, levels, goals and
 record had ended. Old build folders were removed and the run was started
-again.
+again on the same layouts. The second run passed 29 checks and failed one::
+
+    PASS  electrical   13 of 13 items passed, 3479 s
+    PASS  slack        48 of 48 items passed, 3486 s
+    PASS  drc          3 of 3 items passed, 3974 s
+    PASS  ir           2 of 2 items passed, 6335 s
+    PASS  routing      5 of 5 items passed, 6947 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail rwp_pred: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL rwp_top_b0 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Setup was +14.5 ps at SS and hold +5.4 ps at FF, the worst slew 209.7 ps,
+and the drop 1.64% VDD and 1.59% VSS. The B0 predictor's GDS had been
+streamed again between its own run and this one: ``make handoff``, run on a
+build folder copied with its file dates, found the B0 scripts of the new
+checkout newer than the copied B0 databases and remade them. The B0 rules
+follow file dates, not content as the A0 rules do. The predictor's DEF came
+out identical (same digest), but the stream's bytes differ, so no run of
+the predictor had judged that GDS. The top's run then also counted the
+predictor with its Liberty power alone, so its power (456.1 mW) and drop
+are low by about the predictor's 23.5 mW, and its figures were not
+committed to ``runs/signoff.csv``. What is left is a run of rwp_pred_b0 on
+the present GDS and then the B0 top's run again, about two hours.
 
 Partition benches
 -----------------

@@ -32,15 +32,20 @@ RTL, uses 6 spare gates in the predictor and 19 spare gates and 5 spare
 flops in the top (at most 30 each), and its layout XOR against A0 is clean
 on every layer through M1. rwp_pred_b0 gives SIGNOFF PASS (29 checks, frozen
 included; 30 with the release bars). The B0 top's slew miss of the closing
-run is mended: a spare buffer now drives the fill-stall net, and the B0
-top's run of its own at 50e101b passed every check that ended, electrical
-(worst slew 209.7 ps) and slack among them, before the build disk filled
-and stopped it. B0's slice is A0's.
+run is mended: a spare buffer now drives the fill-stall net. The B0 top's
+last run of its own passed 29 checks, electrical (worst slew 209.7 ps),
+slack, drc, lvs, ir (1.64%) and frozen among them, and failed levels alone:
+the B0 predictor's GDS had been streamed again after the predictor's own
+run, so no run had judged those bytes (its DEF is unchanged), and the top
+then left the predictor's power out of its power and drop. B0's slice is
+A0's.
 
 **Release 1.0 is not made.** The release runs of rwp_pred, rwp_slice and
 rwp_pred_b0 pass. The A0 top's release run ran out of memory beside a
 replica of CI after passing every check that had ended, and the B0 top's
-waits for its normal run, each about two hours alone. `signoff/pending` is
+waits for a passing normal run, each about two hours alone. The A0 top's
+recorded power predates the partitions' unit workloads and must be
+recorded again first. `signoff/pending` is
 empty.
 
 ## Targets and measured results
@@ -57,8 +62,8 @@ release row come from the sign-off runs at 50e101b on the same layouts
 
 | Target | Limit | rwp_slice | rwp_pred | rwp_top | B0: rwp_pred | B0: rwp_top | Met |
 |---|---|---|---|---|---|---|---|
-| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +25.0 ps | +14.7 ps | +25.0 ps | 48 of 48 slack items passed (run stopped, see Status) | A0 yes |
-| Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +5.7 ps | +5.4 ps | +5.7 ps | in the same 48 items | A0 yes |
+| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +25.0 ps | +14.7 ps | +25.0 ps | +14.5 ps | yes |
+| Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +5.7 ps | +5.4 ps | +5.7 ps | +5.4 ps | yes |
 | Flat timing across the hierarchy, both modes | 0 ps | | | setup +2.9 ps (SS), hold +5.2 ps (FF) | | not run | A0 yes |
 | Core skew across the hierarchy | at most 120 ps | | | 87.3 ps (SS), 47.3 ps (FF) | | not run | A0 yes |
 | Read rows per 1,000 cycles (workload) | at least 3,960 | | | 3,963 | | 3,963 (bench) | yes |
@@ -72,13 +77,13 @@ release row come from the sign-off runs at 50e101b on the same layouts
 | Farthest instance from a spare kit | 20 um | 10.2 um | 10.2 um | 17.3 um | | | yes |
 | Spares used by the B0 change | at most 30 | | | | 6 gates | 19 gates, 5 flops | yes |
 | Layout XOR of A0 and B0 through M1 | no difference | | | | clean | clean | yes |
-| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.54% VDD, 1.47% VSS | 0.47% | not ended | A0 yes |
+| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.54% VDD, 1.47% VSS | 0.47% | 1.64% VDD, 1.59% VSS (without the predictor's power) | A0 yes |
 | Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 233 ps) | 0 over (worst 209 ps) | 0 over | 0 over (worst 210 ps) | yes |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
 | Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 28, 18 | 29, 18 | 26, 14 | 29, 19 | 26, 14 | yes |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
 | Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | 20,303 | | estimates |
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | not signed off (run stopped by a full disk) | A0 yes, B0 no |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | FAIL on levels alone (predictor's GDS restreamed) | A0 yes, B0 no |
 | Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | killed (memory) | PASS | not run | no: tops |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
