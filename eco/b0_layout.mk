@@ -15,14 +15,28 @@ B0_INPUTS_rwp_top := build/rwp_slice/final.gds $(B0_DIR)/rwp_pred/final.gds
 
 .PHONY: b0-synth b0-layout b0-equiv b0-checks b0-signoff
 
+# content sums, as at A0: a B0 stage reruns only when the content of an input changed, so that a
+# fresh checkout, or a build folder copied with other file dates, does not remake a B0 layout
+b0_sums = $(patsubst %,$(B0_DIR)/$(1)/sums/%.md5,$(2))
+
+# the patched sources are copied again by b0-rtl at each call; their sums decide whether synthesis reruns
+B0_RTL_FILES := $(sort $(foreach level,$(B0_LEVELS),$(call b0_rtl,$(level))))
+$(B0_RTL_FILES): b0-rtl ;
+
 define b0_level_rules
-$(B0_DIR)/$(1)/synth.v: b0-rtl
+$(B0_DIR)/$(1)/sums/%.md5: % FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$< > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(B0_DIR)/$(1)/synth.v: $(call b0_sums,$(1),$(call b0_rtl,$(1)) $(SDC_$(1)) tools/synth.tcl)
 	@mkdir -p $(B0_DIR)/$(1)/logs $(B0_DIR)/$(1)/reports
 	@echo "synthesis of B0 $(1)"
 	@$$(call b0_synthesize,$(1))
 
 # the routed A0 database is an input here, never remade: B0 must start from the layout of A0
-$(B0_DIR)/$(1)/final.odb: flow/b0/common.tcl flow/b0/finish.tcl flow/b0/$(1).tcl $(B0_VIEWS_$(1))
+$(B0_DIR)/$(1)/final.odb: $(call b0_sums,$(1),flow/b0/common.tcl flow/b0/finish.tcl flow/b0/$(1).tcl \
+  $(SDC_$(1)) $(B0_VIEWS_$(1)))
 	@[ -f build/$(1)/final.odb ] || { echo "FAIL  $(1): no routed A0 database build/$(1)/final.odb"; false; }
 	@mkdir -p $(B0_DIR)/$(1)/logs
 	@echo "metal-only change of $(1)"
@@ -30,7 +44,7 @@ $(B0_DIR)/$(1)/final.odb: flow/b0/common.tcl flow/b0/finish.tcl flow/b0/$(1).tcl
 
 $(B0_DIR)/$(1)/final.def $(B0_DIR)/$(1)/final.v: $(B0_DIR)/$(1)/final.odb ;
 
-$(B0_DIR)/$(1)/final.gds: $(B0_DIR)/$(1)/final.def flow/stream.py $(B0_INPUTS_$(1))
+$(B0_DIR)/$(1)/final.gds: $(call b0_sums,$(1),$(B0_DIR)/$(1)/final.def flow/stream.py $(B0_INPUTS_$(1)))
 	@echo "layout stream of B0 $(1)"
 	@for file in $(BLOCK_GDS_B0_$(1)); do [ -f $$$$file ] || { echo "FAIL  $(1): no layout $$$$file"; exit 1; }; done
 	@klayout -zz -rd design=$(1) -rd tech_file=$(KLAYOUT_TECH) -rd def_file=$(B0_DIR)/$(1)/final.def \
@@ -41,7 +55,7 @@ $(B0_DIR)/$(1)/final.gds: $(B0_DIR)/$(1)/final.def flow/stream.py $(B0_INPUTS_$(
 endef
 $(foreach level,$(B0_LEVELS),$(eval $(call b0_level_rules,$(level))))
 
-$(B0_DIR)/rwp_pred/rwp_pred_%.lib: $(B0_DIR)/rwp_pred/final.odb flow/abstract.tcl
+$(B0_DIR)/rwp_pred/rwp_pred_%.lib: $(call b0_sums,rwp_pred,$(B0_DIR)/rwp_pred/final.odb $(SDC_rwp_pred) flow/abstract.tcl)
 	@echo "$* view of B0 rwp_pred"
 	@$(call b0_abstract,rwp_pred,$*)
 
