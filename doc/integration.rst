@@ -12,10 +12,9 @@ B0), the floorplan and budgets in *Gumala-RWP specification*.
 
 Revision A0 is signed off: the sign-off command gave SIGNOFF PASS at
 rwp_slice, rwp_pred and rwp_top in the ``make signoff`` run at b0a318d.
-Revision B0 is not yet signed off: rwp_pred_b0 gives SIGNOFF PASS, and
-rwp_top_b0, whose fill-stall net now has a spare buffer as its driver, has
-passed every sign-off check of its last run but levels, which no run of
-the B0 predictor on the same GDS stream had yet passed. Release 1.0 has not been made. The README gives the figures
+Revision B0 is signed off: rwp_pred_b0 and rwp_top_b0 gave SIGNOFF PASS
+in runs of their own at d01eafa, the top's fill-stall net driven by a spare
+buffer. Release 1.0 has not been made yet. The README gives the figures
 and what is open.
 
 

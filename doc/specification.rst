@@ -1419,14 +1419,14 @@ FF in both modes, core skew 87.3 ps at SS and 47.3 ps at FF; idle power
 channels and the floorplan of each level. Every memory has typical views
 only, so slack, skew and power are estimates.
 
-Revision B0 is built, proved equal to its patched RTL and XOR-clean through
-M1 at both changed levels, and rwp_pred_b0 gives SIGNOFF PASS. The slew miss
-of rwp_top_b0 in that run (352 ps at SS on the fill-stall net, which a spare
-NOR2x1 drove) is mended by a spare buffer on the net. Its last run of its
-own passed 29 checks, electrical (worst 209.7 ps) and slack among them, and
-failed levels alone, since the B0 predictor's GDS had been streamed again
-after the predictor's own run, so rwp_top_b0 is not yet signed off. Release 1.0 is not made: the partitions pass the release bars
-with their unit benches as their own benches, and the two tops' release runs
-have not been completed. The README holds the table of targets and the run
+Revision B0 is signed off. It is built at both changed levels by
+metal-only scripts on the routed A0 databases, proved equal to its patched
+RTL and XOR-clean through M1, and rwp_pred_b0 and rwp_top_b0 gave SIGNOFF
+PASS in runs of their own at d01eafa (rwp_top_b0: setup +14.5 ps at SS,
+hold +5.4 ps at FF, worst slew 209.7 ps, supply drop 1.64%). A spare buffer
+on the fill-stall net mended the slew miss of the closing run (352 ps at
+SS, where a spare NOR2x1 drove the net). Release 1.0 is not made yet: the
+partitions pass the release bars with their unit benches as their own
+benches, and the two tops' release runs follow one at a time. The README holds the table of targets and the run
 records ``runs/signoff_closure.rst`` and ``runs/release.rst`` the details.
 

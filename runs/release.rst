@@ -97,8 +97,8 @@ checkout newer than the copied B0 databases and remade them. The B0 rules
 follow file dates, not content as the A0 rules do. The predictor's DEF came
 out identical (same digest), but the stream's bytes differ, so no run of
 the predictor had judged that GDS. The top's run then also counted the
-predictor with its Liberty power alone, so its power (456.1 mW) and drop
-are low by about the predictor's 23.5 mW, and its figures were not
+predictor with its Liberty power alone, so its power (456.1 mW) was low
+by about the predictor's 23.5 mW, and its figures were not
 committed to ``runs/signoff.csv``. What is left is a run of rwp_pred_b0 on
 the present GDS and then the B0 top's run again, about two hours.
 
@@ -184,11 +184,71 @@ figures that commit records:
        coverage, crossings, rtl, gatesim, lvs, mutants, grid, electrical,
        parasitics, slack, corners and placement had passed
    * - rwp_top_b0
-     - not run
+     - not run at 50e101b
      - a release run compares the record, so it waits for the normal run
+       (see the runs at d01eafa below)
 
 A release run cannot record, and each top's run takes about two hours
 alone, since two tops' runs side by side, or a top's beside CI's flow, run
 out of memory. Release 1.0 therefore waits for the release runs of both
 tops. Before them the A0 top's figures must be recorded again, since its
 power counts the partitions' new workloads.
+
+Runs at d01eafa
+---------------
+
+The B0 make rules now follow content sums, as the A0 rules do (783a1d0): a
+stage reruns only when the content of one of its inputs changed. Checked on
+a copy of the B0 predictor's build: a second ``make`` of its GDS and views
+remade nothing, nor did one after touching every B0 script, the stream
+script, the abstract script and the SDC files; a changed B0 script remade
+the metal-only layout, whose DEF and database came out byte-identical, so
+the GDS and the views were left alone. Synthesis of the patched predictor
+gave the same netlist (md5 5592ad18) as the builds it replaces.
+
+On the build whose B0 predictor GDS had been streamed again (63e8236), these
+runs followed, one top at a time (``-j 8`` for a top):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Run
+     - Verdict
+     - Figures
+   * - ``signoff run signoff/rwp_pred_b0.toml --record``
+     - SIGNOFF PASS (29 passed)
+     - figures as recorded at 50e101b; the record did not change
+   * - ``signoff run signoff/rwp_pred_b0.toml --release``
+     - SIGNOFF PASS (30 passed)
+     - on the same GDS
+   * - ``signoff run signoff/rwp_top.toml --only power --record``
+     - PARTIAL (power passed)
+     - 479.6 mW, with each partition copy at its own run's unit workload
+       (was 452.4 mW at b0a318d)
+   * - ``signoff run signoff/rwp_top_b0.toml --record``
+     - SIGNOFF PASS (30 passed), 6175 s
+     - setup +14.5 ps (SS), hold +5.4 ps (FF), worst slew 209.7 ps at
+       spare_111_aoi22x1_6/B1, drop 1.64% VDD and 1.59% VSS, power
+       479.6 mW, mutants 26 of 30 and 14 of 20, 37 nets routed again,
+       no cell added, removed, resized or moved
+
+A release run refuses ``--record`` (``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``), so each
+top's figures were recorded in a run of their own first, and committed at
+6b90f94. The levels check of rwp_top_b0 now reads::
+
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF PASS rwp_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The drop came out as in the run that had left the predictor's power out:
+its worst point lies under the slice u_slice0, far from the predictor. The
+B0 top's surviving mutants are the top's busy hold term (``pin_valid``
+inverted in ``pin_valid | busy``), bit 3 of the vertical clamp's lower-bound
+reduction in the predictor, bit 4 of the eviction weight in ``weight >=
+MARGIN``, bit 9 of the first stage of the fill domain's done synchronizer,
+and among the control mutants the engine's busy term, bit 5 of the
+allocator's delay valid, the slices' score halving at entry 71, the
+sequencer's ``follows_self``, bank 0's read enable and the directory's
+retire term at entry 33. They are listed and not analysed further.
+

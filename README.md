@@ -26,27 +26,19 @@ each partition's own bench is its unit bench, and the partitions gave
 SIGNOFF PASS again on the same layouts, in normal runs and with the release
 bars (`runs/release.rst`).
 
-**B0 is not signed off yet.** It is built at both changed levels by
-metal-only scripts on the routed A0 databases, proved equal to the patched
-RTL, uses 6 spare gates in the predictor and 19 spare gates and 5 spare
-flops in the top (at most 30 each), and its layout XOR against A0 is clean
-on every layer through M1. rwp_pred_b0 gives SIGNOFF PASS (29 checks, frozen
-included; 30 with the release bars). The B0 top's slew miss of the closing
-run is mended: a spare buffer now drives the fill-stall net. The B0 top's
-last run of its own passed 29 checks, electrical (worst slew 209.7 ps),
-slack, drc, lvs, ir (1.64%) and frozen among them, and failed levels alone:
-the B0 predictor's GDS had been streamed again after the predictor's own
-run, so no run had judged those bytes (its DEF is unchanged), and the top
-then left the predictor's power out of its power and drop. B0's slice is
-A0's.
+**B0 is signed off** at both changed levels: rwp_pred_b0 gave SIGNOFF PASS
+(29 checks, frozen included) and rwp_top_b0 SIGNOFF PASS (30 checks) in runs
+of their own at d01eafa (recorded at 6b90f94), on the B0 layouts that the metal-only scripts make
+from the routed A0 databases. B0 is proved equal to the patched RTL, uses 6
+spare gates in the predictor and 19 spare gates and 5 spare flops in the top
+(at most 30 each), and its layout XOR against A0 is clean on every layer
+through M1. A spare buffer drives the top's fill-stall net, which mended the
+slew miss of the closing run (worst slew now 209.7 ps against 320). B0's
+slice is A0's.
 
-**Release 1.0 is not made.** The release runs of rwp_pred, rwp_slice and
-rwp_pred_b0 pass. The A0 top's release run ran out of memory beside a
-replica of CI after passing every check that had ended, and the B0 top's
-waits for a passing normal run, each about two hours alone. The A0 top's
-recorded power predates the partitions' unit workloads and must be
-recorded again first. `signoff/pending` is
-empty.
+**Release 1.0 is not made yet.** The release runs (`signoff run --release`)
+of rwp_pred, rwp_slice and rwp_pred_b0 pass. The tops' release runs follow,
+one at a time (`runs/release.rst`). `signoff/pending` is empty.
 
 ## Targets and measured results
 
@@ -57,8 +49,9 @@ and the testbench's workload run, unless a row names another run. Timing
 uses the SRAMs' typical views with a 10% derate, so every slack is an
 estimate. B0 columns are given where B0 changes the level; B0's slice is
 A0's. The partitions' drop and mutant figures, the B0 top's column and the
-release row come from the sign-off runs at 50e101b on the same layouts
-(B0 top: after its slew fix at b4d3db2), recorded in `runs/release.rst`.
+release row come from the sign-off runs at 50e101b on the same layouts,
+the B0 top's column (after its slew fix at b4d3db2) and the A0 top's power
+from the runs at d01eafa, all recorded in `runs/release.rst`.
 
 | Target | Limit | rwp_slice | rwp_pred | rwp_top | B0: rwp_pred | B0: rwp_top | Met |
 |---|---|---|---|---|---|---|---|
@@ -77,13 +70,13 @@ release row come from the sign-off runs at 50e101b on the same layouts
 | Farthest instance from a spare kit | 20 um | 10.2 um | 10.2 um | 17.3 um | | | yes |
 | Spares used by the B0 change | at most 30 | | | | 6 gates | 19 gates, 5 flops | yes |
 | Layout XOR of A0 and B0 through M1 | no difference | | | | clean | clean | yes |
-| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.54% VDD, 1.47% VSS | 0.47% | 1.64% VDD, 1.59% VSS (without the predictor's power) | A0 yes |
+| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.54% VDD, 1.47% VSS | 0.47% | 1.64% VDD, 1.59% VSS | yes |
 | Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 233 ps) | 0 over (worst 209 ps) | 0 over | 0 over (worst 210 ps) | yes |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
 | Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 28, 18 | 29, 18 | 26, 14 | 29, 19 | 26, 14 | yes |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
-| Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | 20,303 | | estimates |
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | FAIL on levels alone (predictor's GDS restreamed) | A0 yes, B0 no |
+| Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | 20,303 | 68,637 | estimates |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | yes |
 | Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | killed (memory) | PASS | not run | no: tops |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
