@@ -204,7 +204,19 @@ remade nothing, nor did one after touching every B0 script, the stream
 script, the abstract script and the SDC files; a changed B0 script remade
 the metal-only layout, whose DEF and database came out byte-identical, so
 the GDS and the views were left alone. Synthesis of the patched predictor
-gave the same netlist (md5 5592ad18) as the builds it replaces.
+gave the same netlist (md5 5592ad18) as the builds it replaces. CI's B0
+stage (``make b0-layout b0-equiv b0-checks``) then ran at 6b90f94 on a copy
+of the routed A0 levels with no B0 build: both levels synthesised, changed,
+streamed, proved equivalent and checked (spares, XOR 38 passed, the three
+broken inputs failed as they should) in 7 min 52 s, with no A0 stage remade.
+Its DEFs, netlists and predictor views equal those of the build that was
+signed off, byte for byte; a second ``make b0-layout b0-equiv`` remade
+nothing (33 s, the two equivalence proofs). The GDS streams differ in
+their bytes from the signed-off ones, since each stream writes its time
+into the GDS header: a rebuild from a clean checkout gives new GDS bytes,
+which its own sign-off runs then judge (``make signoff`` runs the
+partitions before the tops). That weakness stays listed; the stream script
+is not changed now, since that would change every signed-off GDS.
 
 On the build whose B0 predictor GDS had been streamed again (63e8236), these
 runs followed, one top at a time (``-j 8`` for a top):
