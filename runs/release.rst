@@ -177,12 +177,10 @@ figures that commit records:
      - SIGNOFF PASS (30 passed)
      - release bars met, frozen and record compared
    * - rwp_top
-     - killed
-     - the run (at 56b9c47 on b0a318d's layouts, with the partitions'
+     - killed at 56b9c47; SIGNOFF PASS (30 passed) at d01eafa
+     - the first run (at 56b9c47 on b0a318d's layouts, with the partitions'
        earlier runs) ran out of memory after 75 minutes, while a replica
-       of CI ran beside it; lock, size, structure, design, bench, equiv,
-       coverage, crossings, rtl, gatesim, lvs, mutants, grid, electrical,
-       parasitics, slack, corners and placement had passed
+       of CI ran beside it; the run at d01eafa, alone, passed (below)
    * - rwp_top_b0
      - not run at 50e101b
      - a release run compares the record, so it waits for the normal run
@@ -263,4 +261,18 @@ and among the control mutants the engine's busy term, bit 5 of the
 allocator's delay valid, the slices' score halving at entry 71, the
 sequencer's ``follows_self``, bank 0's read enable and the directory's
 retire term at entry 33. They are listed and not analysed further.
+
+The A0 top's release run then ran alone (``signoff run signoff/rwp_top.toml
+--release -j 8``, 6733 s), once its power had been recorded again::
+
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS rwp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +14.7 ps at SS, hold +5.4 ps at FF, worst slew 208.6 ps, power
+479.6 mW, drop 1.64% VDD and 1.59% VSS (1.54% and 1.47% at b0a318d, when the
+partitions counted with the top-level workload's power), mutants 26 of 30
+and 14 of 20 by the design's own bench (the same survivors as the B0 top's,
+the predictor's eviction-weight bit among them, since its mutant draw is
+the same).
 

@@ -37,8 +37,8 @@ slew miss of the closing run (worst slew now 209.7 ps against 320). B0's
 slice is A0's.
 
 **Release 1.0 is not made yet.** The release runs (`signoff run --release`)
-of rwp_pred, rwp_slice and rwp_pred_b0 pass. The tops' release runs follow,
-one at a time (`runs/release.rst`). `signoff/pending` is empty.
+of rwp_pred, rwp_slice and rwp_pred_b0 pass. The A0 top's release run passed
+(30 checks) at d01eafa; the B0 top's follows (`runs/release.rst`). `signoff/pending` is empty.
 
 ## Targets and measured results
 
@@ -70,14 +70,14 @@ from the runs at d01eafa, all recorded in `runs/release.rst`.
 | Farthest instance from a spare kit | 20 um | 10.2 um | 10.2 um | 17.3 um | | | yes |
 | Spares used by the B0 change | at most 30 | | | | 6 gates | 19 gates, 5 flops | yes |
 | Layout XOR of A0 and B0 through M1 | no difference | | | | clean | clean | yes |
-| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.54% VDD, 1.47% VSS | 0.47% | 1.64% VDD, 1.59% VSS | yes |
+| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.64% VDD, 1.59% VSS (release run) | 0.47% | 1.64% VDD, 1.59% VSS | yes |
 | Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 233 ps) | 0 over (worst 209 ps) | 0 over | 0 over (worst 210 ps) | yes |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
 | Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 28, 18 | 29, 18 | 26, 14 | 29, 19 | 26, 14 | yes |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
 | Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | 20,303 | 68,637 | estimates |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | yes |
-| Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | killed (memory) | PASS | not run | no: tops |
+| Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | PASS (30 checks, d01eafa) | PASS | running | not yet: B0 top |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
 (`runs/banks.rst`), so the block holds 34 SRAM macros. The locked limits'
