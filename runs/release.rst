@@ -272,7 +272,7 @@ The A0 top's release run then ran alone (``signoff run signoff/rwp_top.toml
 Setup +14.7 ps at SS, hold +5.4 ps at FF, worst slew 208.6 ps, power
 479.6 mW, drop 1.64% VDD and 1.59% VSS (1.54% and 1.47% at b0a318d, when the
 partitions counted with the top-level workload's power), mutants 26 of 30
-and 14 of 20 by the design's own bench (the same survivors as the B0 top's,
-the predictor's eviction-weight bit among them, since its mutant draw is
-the same).
+and 14 of 20 by the design's own bench, whose ten survivors are the same
+mutations as the B0 top's listed above (numbered one lower among the
+control mutants).
 
