@@ -14,7 +14,8 @@ Revision A0 is signed off: the sign-off command gave SIGNOFF PASS at
 rwp_slice, rwp_pred and rwp_top in the ``make signoff`` run at b0a318d.
 Revision B0 is signed off: rwp_pred_b0 and rwp_top_b0 gave SIGNOFF PASS
 in runs of their own at d01eafa, the top's fill-stall net driven by a spare
-buffer. Release 1.0 has not been made yet. The README gives the figures
+buffer. Release 1.0 is the design and record of commit 6b90f94: all five
+configurations pass the release bars. The README gives the figures
 and what is open.
 
 

@@ -1425,8 +1425,8 @@ RTL and XOR-clean through M1, and rwp_pred_b0 and rwp_top_b0 gave SIGNOFF
 PASS in runs of their own at d01eafa (rwp_top_b0: setup +14.5 ps at SS,
 hold +5.4 ps at FF, worst slew 209.7 ps, supply drop 1.64%). A spare buffer
 on the fill-stall net mended the slew miss of the closing run (352 ps at
-SS, where a spare NOR2x1 drove the net). Release 1.0 is not made yet: the
-partitions pass the release bars with their unit benches as their own
-benches, and the two tops' release runs follow one at a time. The README holds the table of targets and the run
+SS, where a spare NOR2x1 drove the net). Release 1.0 is made: with the
+partitions' unit benches as their own benches, all five configurations
+gave SIGNOFF PASS with the release bars, the tops at d01eafa. The README holds the table of targets and the run
 records ``runs/signoff_closure.rst`` and ``runs/release.rst`` the details.
 

@@ -182,9 +182,9 @@ figures that commit records:
        earlier runs) ran out of memory after 75 minutes, while a replica
        of CI ran beside it; the run at d01eafa, alone, passed (below)
    * - rwp_top_b0
-     - not run at 50e101b
-     - a release run compares the record, so it waits for the normal run
-       (see the runs at d01eafa below)
+     - SIGNOFF PASS (31 passed) at d01eafa
+     - a release run compares the record, so it waited for the normal run
+       at d01eafa (below)
 
 A release run cannot record, and each top's run takes about two hours
 alone, since two tops' runs side by side, or a top's beside CI's flow, run
@@ -275,4 +275,21 @@ partitions counted with the top-level workload's power), mutants 26 of 30
 and 14 of 20 by the design's own bench, whose ten survivors are the same
 mutations as the B0 top's listed above (numbered one lower among the
 control mutants).
+
+The B0 top's release run followed alone (``signoff run
+signoff/rwp_top_b0.toml --release -j 8``, 6928 s)::
+
+    PASS  frozen       8 of 8 items passed, 462 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS rwp_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.0
+-----------
+
+With this run every configuration has passed the release bars: rwp_pred,
+rwp_slice and rwp_pred_b0 at 50e101b and again (rwp_pred_b0, on its present
+GDS) at d01eafa, rwp_top and rwp_top_b0 at d01eafa, whose sign-off inputs
+equal those of 6b90f94, the commit that records the tops' figures. Release
+1.0 is that commit's design and record.
 

@@ -36,9 +36,17 @@ through M1. A spare buffer drives the top's fill-stall net, which mended the
 slew miss of the closing run (worst slew now 209.7 ps against 320). B0's
 slice is A0's.
 
-**Release 1.0 is not made yet.** The release runs (`signoff run --release`)
-of rwp_pred, rwp_slice and rwp_pred_b0 pass. The A0 top's release run passed
-(30 checks) at d01eafa; the B0 top's follows (`runs/release.rst`). `signoff/pending` is empty.
+**Release 1.0 is made**: the design and record of commit 6b90f94. On the
+tree at d01eafa, whose sign-off inputs equal 6b90f94's, `signoff run
+--release` gave SIGNOFF PASS on all five configurations: rwp_pred (29
+checks), rwp_slice (29), rwp_pred_b0 (30), rwp_top (30) and rwp_top_b0
+(31), each after a normal run whose figures `runs/signoff.csv` records
+(`runs/release.rst`). The project's own checks of B0 pass, the layout XOR
+through M1 among them. `signoff/pending` is empty. Weaknesses that stay
+listed: the surviving mutants named in `runs/release.rst`, typical-only
+SRAM views (every slack and power figure is an estimate), and a GDS stream
+that writes its time, so a rebuild gives new GDS bytes for its own runs to
+judge.
 
 ## Targets and measured results
 
@@ -77,7 +85,7 @@ from the runs at d01eafa, all recorded in `runs/release.rst`.
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
 | Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | 20,303 | 68,637 | estimates |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | yes |
-| Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | PASS (30 checks, d01eafa) | PASS | running | not yet: B0 top |
+| Release bars (`--release`) | SIGNOFF PASS | PASS | PASS | PASS (30 checks, d01eafa) | PASS | PASS (31 checks, d01eafa) | yes |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
 (`runs/banks.rst`), so the block holds 34 SRAM macros. The locked limits'
