@@ -72,6 +72,9 @@ for cell in output.each_cell():
             print(f"stream: {cell.name} has no layout")
             errors += 1
 
-output.write(out_file)
+# no time stamps in the header, so that a database streamed again gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(out_file, save_options)
 print(f"stream: wrote {out_file}")
 sys.exit(1 if errors else 0)
