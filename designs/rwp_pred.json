@@ -34,7 +34,8 @@
       "+test=sweep +seed=2",
       "+test=repeat +seed=1",
       "+test=clamp +seed=1",
-      "+test=victim +seed=1"
+      "+test=victim +seed=1",
+      "+test=idle +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

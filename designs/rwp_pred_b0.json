@@ -36,7 +36,8 @@
       "+test=clamp +seed=1",
       "+test=victim +seed=1",
       "+test=margin +seed=1",
-      "+test=fine_pass +seed=1"
+      "+test=fine_pass +seed=1",
+      "+test=idle +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

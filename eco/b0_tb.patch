@@ -115,7 +115,18 @@
      drive_inputs();
      if (edge_count > 200000) begin
        fail("watchdog: the run did not finish");
-@@ -1314,6 +1315,8 @@
+@@ -1317,8 +1318,9 @@
+   // inputs that find the predictor idle, with its clock gate closed
+ 
+   // the protected reference that fp_prot_* carry, and what they carry now (the reference only while valid)
++  // B0 sends the fine-pass register, so a PROTECT change leaves fp_prot_* as they are
+   function automatic logic [3:0] protect_source();
+-    return {cfg_prot_valid, cfg_prot_valid ? cfg_prot_ref : 3'd0};
++    return {fine_valid, fine_valid ? fine_ref : 3'd0};
+   endfunction
+ 
+   function automatic logic [3:0] protect_sent();
+@@ -1397,6 +1399,8 @@
      settle();
    endtask
  
@@ -124,10 +135,10 @@
    initial begin
      $timeformat(-9, 1, " ns", 12);
      void'($value$plusargs("test=%s", test_name));
-@@ -1332,6 +1335,8 @@
-       "repeat": run_repeat();
+@@ -1416,6 +1420,8 @@
        "clamp": run_clamp();
        "victim": run_victim();
+       "idle": run_idle();
 +      "margin": run_margin();
 +      "fine_pass": run_fine_pass();
        default: fail({"unknown test ", test_name});

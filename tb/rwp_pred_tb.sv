@@ -1314,6 +1314,89 @@ module rwp_pred_tb;
     settle();
   endtask
 
+  // inputs that find the predictor idle, with its clock gate closed
+
+  // the protected reference that fp_prot_* carry, and what they carry now (the reference only while valid)
+  function automatic logic [3:0] protect_source();
+    return {cfg_prot_valid, cfg_prot_valid ? cfg_prot_ref : 3'd0};
+  endfunction
+
+  function automatic logic [3:0] protect_sent();
+    return {fp_prot_valid, fp_prot_valid ? fp_prot_ref : 3'd0};
+  endfunction
+
+  // a PROTECT change while the predictor is idle: its pin register takes the value at the first edge, which
+  // makes the protect block busy, busy_hold opens the gate for the third edge, and fp_prot_* carry the value
+  // from that edge on
+  task automatic idle_protect(input bit valid, input int ref_id);
+    logic [3:0] old_sent;
+    logic [3:0] new_sent;
+    logic [3:0] expect_sent;
+    settle();
+    old_sent = protect_source();
+    if (protect_sent() != old_sent) begin
+      fail($sformatf("fp_prot %b %0d before a PROTECT change, expected %b %0d", fp_prot_valid, fp_prot_ref,
+                     old_sent[3], old_sent[2:0]));
+    end
+    cfg_prot_valid = valid;
+    cfg_prot_ref = 3'(ref_id);
+    new_sent = protect_source();
+    for (int k = 1; k <= 6; k++) begin
+      step();
+      expect_sent = k < 3 ? old_sent : new_sent;
+      if (protect_sent() != expect_sent) begin
+        fail($sformatf("fp_prot %b %0d at edge %0d after a PROTECT change while idle, expected %b %0d",
+                       fp_prot_valid, fp_prot_ref, k, expect_sent[3], expect_sent[2:0]));
+      end
+    end
+    wait_edges(16);
+  endtask
+
+  // fill-request credits that come back long after the predictor went quiet, some of them back to back.
+  // each round spends all FILL_QUEUE credits, which the decision check holds to one allocation per row
+  // while a credit is left, so a credit lost in the round before shows as a missing allocation
+  task automatic idle_credits(input int rounds);
+    policy = "greedy";
+    credit_auto = 1'b0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int k = 0; k < 6 && fills_out < FILL_QUEUE; k++) begin
+        single_candidate(7'b0000001, 0, 16 * (k + round), 0);
+      end
+      if (fills_out != FILL_QUEUE) begin
+        fail($sformatf("round %0d of late credits: %0d fills out, expected all %0d credits spent", round,
+                       fills_out, FILL_QUEUE));
+      end
+      settle();
+      wait_edges(30 + urand(20));
+      while (fills_out > 0) begin
+        credit_due.push_back(edge_count + 1);
+        wait_edges(chance(25) ? 1 : 3 + urand(10));
+      end
+      settle();
+    end
+    credit_auto = 1'b1;
+    policy = "random";
+  endtask
+
+  // PROTECT changes and fill credits while the predictor is idle
+  task automatic run_idle();
+    for (int r = 0; r < REFS; r++) begin
+      cfg_quota[r*QUOTA_W +: QUOTA_W] = 5'd16;
+    end
+    wait_edges(16);
+    idle_protect(1'b1, 3);
+    idle_protect(1'b1, 5);
+    idle_protect(1'b0, 5);
+    idle_protect(1'b1, 0);
+    idle_protect(1'b1, 1 + urand(REFS - 1));
+    idle_protect(1'b0, 0);
+    idle_credits(3);
+    idle_protect(1'b1, 6);
+    single_candidate(7'b0000001, 0, 0, 0);
+    idle_protect(1'b0, 0);
+    settle();
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
@@ -1332,6 +1415,7 @@ module rwp_pred_tb;
       "repeat": run_repeat();
       "clamp": run_clamp();
       "victim": run_victim();
+      "idle": run_idle();
       default: fail({"unknown test ", test_name});
     endcase
     settle();
