@@ -1115,6 +1115,45 @@ module rwp_slice_tb;
     step();
   endtask
 
+  // every bank full, with its lowest score on a tile of the protected reference at a slot of its own
+  task automatic run_protect();
+    int e;
+    int low_slot;
+    for (e = 0; e < ENTRIES; e++) begin
+      if (state[e] == ST_PENDING) begin
+        drive_retire(e);
+        step();
+      end
+    end
+    wait_edges(2);
+    for (int b = 0; b < BANKS; b++) begin
+      low_slot = (5 * b + 9) % SLOTS;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (s == low_slot) begin
+          install(b * SLOTS + s, make_tag(6, 0, s, 300 + b), 2);
+        end else begin
+          install(b * SLOTS + s, make_tag(4, 0, s, 300 + b), 10 + s);
+        end
+      end
+    end
+    settle();
+    drive_row(4, 0, 0, 0, 0, 1, 16, 1'b1, 6);
+    step();
+    drive_row(4, 0, 0, 0, 0, 1, 16, 1'b1, 4);
+    step();
+    drive_row(4, 0, 0, 0, 0, 1, 16, 1'b0, 6);
+    step();
+    drive_row(4, 0, 0, 0, 0, 1, 16, 1'b1, 5);
+    step();
+    drive_row(6, 0, 0, 0, 0, 1, 1, 1'b1, 6);
+    step();
+    drive_row(6, 0, 0, 0, 0, 1, 1, 1'b0, 6);
+    step();
+    drive_row(6, 0, 0, 0, 0, 1, 2, 1'b1, 6);
+    step();
+    settle();
+  endtask
+
   // victim search over a varied directory
   task automatic run_victim();
     int e;
@@ -1172,6 +1211,7 @@ module rwp_slice_tb;
       step();
     end
     settle();
+    run_protect();
   endtask
 
   // bank arbitration: merges, round robin, exact latency
@@ -1283,6 +1323,82 @@ module rwp_slice_tb;
     end
   endtask
 
+  // credit edges of one burst of rows into one bank
+  // offsets count from the edge that captures the first pair of rows
+  task automatic burst_credits(input int e, input int count, input bit reads, input logic [TAG_W-1:0] read_tag,
+                               output int offsets [$]);
+    int first;
+    offsets.delete();
+    fill_auto = 1'b0;
+    drive_alloc(e, make_tag(3, 0, e % SLOTS, 8), 4, -1);
+    step();
+    for (int i = 0; i < 4; i++) begin
+      if (reads) begin
+        drive_lookup(0, read_tag, i);
+      end
+      step();
+    end
+    rows_planned[e] = count;
+    for (int r = 0; r < count; r++) begin
+      send_entry.push_back(e);
+      send_row.push_back(r);
+    end
+    fill_auto = 1'b1;
+    first = edge_count + 1;
+    for (int i = 0; i < 120; i++) begin
+      if (reads && i < 80) begin
+        drive_lookup(0, read_tag, i % 16);
+      end
+      step();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (fw_credit[lane]) begin
+          offsets.push_back(edge_count - first);
+        end
+      end
+    end
+    if (send_entry.size() != 0 || rows_sent[e] != count) begin
+      fail($sformatf("entry %0d: %0d of %0d rows sent", e, rows_sent[e], count));
+    end
+    settle();
+  endtask
+
+  // rows that wait out the 32-cycle limit behind reads of their bank
+  // 15 rows take pool places 0 to 14 without filling the pool, so only the 32-cycle rule forces them
+  task automatic run_forced_rows();
+    logic [TAG_W-1:0] read_tag;
+    int free_offsets [$];
+    int held_offsets [$];
+    int count;
+    read_tag = make_tag(3, 0, 0, 8);
+    install(6 * SLOTS, read_tag, 1);
+    settle();
+    count = FILL_POOL - 1;
+    burst_credits(6 * SLOTS + 1, count, 1'b0, read_tag, free_offsets);
+    if (free_offsets.size() != count) begin
+      fail($sformatf("free bank: %0d credits for %0d rows", free_offsets.size(), count));
+    end else begin
+      for (int k = 1; k < count; k++) begin
+        if (free_offsets[k] != free_offsets[0] + k) begin
+          fail($sformatf("free bank: credit %0d at offset %0d, expected %0d", k, free_offsets[k], free_offsets[0] + k));
+        end
+      end
+    end
+    // a second burst meets pool places that the first left at other ages
+    for (int round = 0; round < 2; round++) begin
+      burst_credits(6 * SLOTS + 2 + round, count, 1'b1, read_tag, held_offsets);
+      if (held_offsets.size() != count || free_offsets.size() != count) begin
+        fail($sformatf("read bank: %0d credits for %0d rows", held_offsets.size(), count));
+        continue;
+      end
+      for (int k = 0; k < count; k++) begin
+        if (held_offsets[k] != free_offsets[k] + 4 * FILL_WAIT) begin
+          fail($sformatf("read bank: credit %0d at offset %0d, expected %0d", k, held_offsets[k],
+                         free_offsets[k] + 4 * FILL_WAIT));
+        end
+      end
+    end
+  endtask
+
   // fill pool against reads of the same bank
   task automatic run_fill();
     logic [TAG_W-1:0] hot;
@@ -1329,6 +1445,7 @@ module rwp_slice_tb;
       step();
     end
     settle();
+    run_forced_rows();
   endtask
 
   // two fills that complete at the same edge
