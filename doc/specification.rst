@@ -748,6 +748,10 @@ gated register is clocked later than the gate by the whole tree below it.
 busy_hold may follow its busy terms by one cycle, because new work starts
 only from a pin register, which opens the gate itself. A pin register opens
 the gate for the next edge, so the latencies are those of an ungated design.
+The predictor's protect inputs are the exception. Their pin register holds a
+level, not a valid bit, and opens the gate only through busy_hold, so a change
+of cfg_prot_* that finds the predictor idle reaches fp_prot_* at the third
+edge after the pins carry it, one edge later than while the clock runs.
 The pin register of core_rst_n also runs on the free clock, as do, in the
 top, the reset synchronizers and the synchronizers from noc_clk. The gate's test enable is scan_en. The
 noc_clk domain is not gated.
@@ -1362,11 +1366,63 @@ leaves out. Each is also run on a broken input and must fail on it.
 Coverage passes at every level, with at least 90% of lines and of branches.
 Each partition's own bench is its unit bench (rwp_slice_tb, rwp_pred_tb),
 whose sustained run also gives the partition's power; the top-level bench
-runs the partitions in place as part of the top. In the sign-off runs at
-50e101b the unit benches caught 29 of 30 mutants in the predictor (18 of 20
-in control logic), 29 of 30 in the B0 predictor (19 of 20) and 28 of 30 in
-the slice (18 of 20). Their survivors are listed in the run record
-``runs/release.rst`` and have not been analysed further.
+runs the partitions in place as part of the top. The unit benches catch
+these mutants of the command's draw (``signoff run CONFIG --only mutants``
+on the benches of f86ef83):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - rwp_pred
+     - 30 of 30
+     - 19 of 20
+     - ``|hold_held`` in the allocator's busy term
+   * - rwp_pred_b0
+     - 29 of 30
+     - 19 of 20
+     - ``|hold_held`` as above, the root gate's pin_valid term
+   * - rwp_slice
+     - 30 of 30
+     - 19 of 20
+     - fp_valid as the load condition of fp_ref_q
+
+The predictor's idle run changes PROTECT and returns fill credits while the
+predictor's clock gate is closed. A credit lost while the gate is closed
+shows as a missing allocation in the next round, and fp_prot_* must change
+at the third edge after the pins (Clocking). The slice's fill run forces
+15 rows of one tile into a bank that port 0 reads in every cycle, and each
+credit must come back exactly 4 x FILL_WAIT = 32 cycles later than with the
+bank free. Its victim run puts the lowest score of every bank on a tile of
+reference 6 and then sends rows with the protected reference on and off,
+equal to the row's reference or another.
+
+The survivors change no output under any input that *Gumala-RWP interface*
+allows, and they stay listed with these reasons:
+
+- ``|hold_held`` stuck at 0 in the predictor's allocator busy term. An
+  allocation registered at edge A holds its bank for edges A + 1 to A + 8,
+  and it enters the allocation history at A as an entry that stays valid
+  through edge A + 15. The history's valid bits are therefore high whenever
+  a hold is, so busy and the clock gate are the same without the term.
+- pin_valid stuck at 1 in the B0 predictor's root gate enable. It keeps the
+  gate open in every cycle and changes power alone. In B0 the protected
+  reference comes from the fine-pass register, which changes only while a
+  PASS packet keeps the gate open, so the protect pins drive nothing, and
+  the gated pin registers are read only for rows in flight, when the gate
+  has been open for several edges either way. In A0 the same mutant moves
+  fp_prot_* one edge earlier after an idle PROTECT change, which the idle
+  run catches.
+- fp_valid stuck at 1 as the load condition of the slice's fp_ref_q. The
+  register then also loads in cycles without a row, but it is read only in
+  the range match, which fp_valid_q gates, and in registers that reach vc_*
+  only through stage3_valid two edges later. Every value that reaches an
+  output was loaded at an edge with fp_valid high, so the mutant changes
+  power alone. No gate enable reads fp_ref_q.
 
 At the top the bench catches 26 of the 30 mutants of the command's draw over
 all modules and 14 of the 20 in control logic. The mutant that keeps bit 13 of
