@@ -71,24 +71,93 @@ b0-equiv: b0-synth $(B0_LEVELS:%=$(B0_DIR)/%/final.v)
 	$(foreach level,$(B0_LEVELS),( $(call b0_equivalence,$(level)) ) || failed="$$failed $(level)";) \
 	[ -z "$$failed" ] || { echo "b0-equiv: failed:$$failed"; false; }
 
-# the project's own checks of B0, then each on a broken input, which it must fail
-B0_BAD_CASES := \
-  "b0_spares/rwp_top/used b0_spares.py --level rwp_top --most 10" \
-  "xor/rwp_pred/M1 xor.py --level rwp_pred --shift-one-m1"
+# the project's own checks of B0 at both changed levels and across the B0 hierarchy (the B0 top
+# with the B0 predictor and the A0 slices), then each on a broken input, which it must fail. The
+# runs go two at a time with two threads each, the longest first, so that the checks keep to four
+# threads beside the rest of CI
+B0_CHECK_JOBS ?= 2
+B0_CHECK_THREADS ?= 2
+B0_CHECKS := power xor flat_timing floorplan_rwp_top scan_rwp_top scan_rwp_pred floorplan_rwp_pred \
+  b0_spares slvt spares channels reset fill_wait
+b0_check_power := power.py --revision b0 --threads $(B0_CHECK_THREADS)
+b0_check_xor := xor.py --threads $(B0_CHECK_THREADS)
+b0_check_flat_timing := flat_timing.py --revision b0 --threads $(B0_CHECK_THREADS)
+b0_check_floorplan_rwp_top := floorplan.py $(B0_DIR)/rwp_top/final.def --level rwp_top --revision b0
+b0_check_scan_rwp_top := scan.py --revision b0 --level rwp_top --threads $(B0_CHECK_THREADS)
+b0_check_scan_rwp_pred := scan.py --revision b0 --level rwp_pred --threads $(B0_CHECK_THREADS)
+b0_check_floorplan_rwp_pred := floorplan.py $(B0_DIR)/rwp_pred/final.def --level rwp_pred --revision b0
+b0_check_b0_spares := b0_spares.py --reach
+b0_check_slvt := slvt.py --revision b0
+b0_check_spares := spares.py --revision b0
+b0_check_channels := channels.py --revision b0
+b0_check_reset := reset.py --revision b0 --threads $(B0_CHECK_THREADS)
+b0_check_fill_wait := fill_wait.py --revision b0 --threads $(B0_CHECK_THREADS)
 
-# the XOR reads the A0 layouts too, which a flow that stops at the routed database has not streamed
-b0-checks: $(B0_LEVELS:%=$(B0_DIR)/%/final.gds) $(B0_LEVELS:%=build/%/final.gds)
+# broken inputs: the script with its options, and the items that must fail on it
+B0_BAD_CASES := power scan flat_timing xor floorplan b0_spares slvt spares channels reset fill_wait
+b0_bad_power := power.py --revision b0 --reuse --idle-from-load --threads $(B0_CHECK_THREADS)
+b0_fails_power := targets/rwp_top_b0/idle_power
+b0_bad_scan := scan.py --revision b0 --level rwp_top --break-spares --threads $(B0_CHECK_THREADS)
+b0_fails_scan := $(foreach name,u_fill.queue_full $(foreach bit,0 1 2 3,u_config.stall_count_$(bit)) flops,scan/rwp_top_b0/$(name))
+b0_bad_flat_timing := flat_timing.py --revision b0 --skew-test-ps 300 --margin-test-ps 5000 --threads $(B0_CHECK_THREADS)
+b0_fails_flat_timing := $(foreach name,ss_skew ff_skew $(foreach mode,func shift,$(mode)/ss_setup $(mode)/ss_hold $(mode)/ff_hold), \
+  flat/rwp_top_b0/$(name))
+b0_bad_xor := xor.py --level rwp_pred --shift-one-m1 --threads $(B0_CHECK_THREADS)
+b0_fails_xor := xor/rwp_pred/M1
+b0_bad_floorplan := floorplan.py tests/cases/floorplan/bad.def --level rwp_pred --revision b0 \
+  --settings tests/cases/floorplan/bad_routing.mk
+b0_fails_floorplan := $(foreach name,utilization halos pin_sides macro_orientation scan/chain0 routing_layers,floorplan/rwp_pred_b0/$(name))
+b0_bad_b0_spares := b0_spares.py --level rwp_top --most 10
+b0_fails_b0_spares := b0_spares/rwp_top/used
+b0_bad_slvt := slvt.py --revision b0 --level rwp_top --def tests/cases/slvt/bad.def
+b0_fails_slvt := targets/rwp_top_b0/slvt
+b0_bad_spares := spares.py --revision b0 --level rwp_top --def tests/cases/spares/bad.def
+b0_fails_spares := targets/rwp_top_b0/spare_area targets/rwp_top_b0/spare_reach
+b0_bad_channels := channels.py --revision b0 --def tests/cases/channels/bad.def
+b0_fails_channels := targets/rwp_top_b0/channels
+b0_bad_reset := reset.py --revision b0 --skip-reset --threads $(B0_CHECK_THREADS)
+b0_fails_reset := $(foreach name,u_fill.queue_full u_config.stall_count u_config.sticky stat_valid,reset/rwp_top_b0/$(name))
+b0_bad_fill_wait := fill_wait.py --revision b0 --bound 30 --threads $(B0_CHECK_THREADS)
+b0_fails_fill_wait := fill_wait/rwp_top_b0/independent
+
+B0_CHECK_RUNS := $(B0_CHECKS:%=b0-check-%) $(B0_BAD_CASES:%=b0-bad-%)
+.PHONY: $(B0_CHECK_RUNS)
+
+$(B0_CHECKS:%=b0-check-%): b0-check-%:
+	@python3 signoff/checks/$(b0_check_$*) > $(B0_DIR)/checks/$*.log 2>&1; echo $$? > $(B0_DIR)/checks/$*.status
+
+$(B0_BAD_CASES:%=b0-bad-%): b0-bad-%:
+	@python3 signoff/checks/$(b0_bad_$*) --pending /dev/null > $(B0_DIR)/checks/bad/$*.log 2>&1; status=$$?; \
+	passed=""; for item in $(b0_fails_$*); do \
+	  grep -q "^FAIL  $$item " $(B0_DIR)/checks/bad/$*.log || passed="$$passed $$item"; \
+	done; \
+	if [ $$status -eq 1 ] && [ -z "$$passed" ]; then echo "fails as it should: $(firstword $(b0_fails_$*))$(if \
+	  $(word 2,$(b0_fails_$*)), and $(words $(wordlist 2,99,$(b0_fails_$*))) more) on $(b0_bad_$*)"; \
+	else echo "FAIL  passes a broken input: $(b0_bad_$*) (exit $$status, not failed:$$passed)"; fi > $(B0_DIR)/checks/bad/$*.result
+
+# the broken power input takes its idle window from the good run's dump
+b0-bad-power: b0-check-power
+
+# the XOR reads the A0 layouts too, which a flow that stops at the routed database has not streamed.
+# The simulations read the patched sources that b0-layout has copied, and do not copy them again,
+# since a sign-off run of B0 may be reading them
+b0-checks: $(B0_LEVELS:%=$(B0_DIR)/%/final.gds) $(B0_LEVELS:%=build/%/final.gds) $(BLOCK_LEFS_rwp_top)
 	@mkdir -p $(B0_DIR)/checks/bad
-	@failed=""; \
-	python3 signoff/checks/b0_spares.py --reach > $(B0_DIR)/checks/b0_spares.log 2>&1 || failed="$$failed b0_spares"; \
-	grep -E '^(PASS|FAIL|OPEN) |kits within' $(B0_DIR)/checks/b0_spares.log; \
-	python3 signoff/checks/xor.py > $(B0_DIR)/checks/xor.log 2>&1 || failed="$$failed xor"; \
-	grep -E '^(FAIL|OPEN) |layers through M1' $(B0_DIR)/checks/xor.log; tail -n 1 $(B0_DIR)/checks/xor.log; \
+	@rm -f $(B0_DIR)/checks/*.status $(B0_DIR)/checks/bad/*.result
+	@start=$$(date +%s); $(MAKE) --no-print-directory -j $(B0_CHECK_JOBS) $(B0_CHECK_RUNS); \
+	failed=""; \
+	for check in $(B0_CHECKS); do \
+	  case $$check in \
+	    xor) grep -E '^(FAIL|OPEN) |layers through M1' $(B0_DIR)/checks/xor.log ;; \
+	    b0_spares) grep -E '^(PASS|FAIL|OPEN) |kits within' $(B0_DIR)/checks/b0_spares.log ;; \
+	    *) grep -E '^(PASS|FAIL|OPEN) ' $(B0_DIR)/checks/$$check.log ;; \
+	  esac; \
+	  tail -n 1 $(B0_DIR)/checks/$$check.log; \
+	  [ "$$(cat $(B0_DIR)/checks/$$check.status 2>/dev/null)" = 0 ] || failed="$$failed $$check"; \
+	done; \
 	for case in $(B0_BAD_CASES); do \
-	  set -- $$case; item=$$1; shift; name=$${1%.py}; \
-	  python3 signoff/checks/"$$@" --pending /dev/null > $(B0_DIR)/checks/bad/$$name.log 2>&1; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$item " $(B0_DIR)/checks/bad/$$name.log; then echo "fails as it should: $$item on $$*"; \
-	  else echo "FAIL  passes a broken input: $$*"; failed="$$failed bad-$$name"; fi; \
+	  cat $(B0_DIR)/checks/bad/$$case.result 2>/dev/null || echo "FAIL  no result of the broken input of $$case"; \
+	  grep -q '^fails as it should' $(B0_DIR)/checks/bad/$$case.result 2>/dev/null || failed="$$failed bad-$$case"; \
 	done; \
 	mkdir -p $(B0_DIR)/checks/bad/route/reports; \
 	cp tests/cases/route/slew_summary.txt $(B0_DIR)/checks/bad/route/reports/route_summary.txt; \
@@ -96,6 +165,7 @@ b0-checks: $(B0_LEVELS:%=$(B0_DIR)/%/final.gds) $(B0_LEVELS:%=build/%/final.gds)
 	if [ $$status -eq 1 ] && grep -q "^FAIL  b0/checks/bad/route slew_violations 4" $(B0_DIR)/checks/bad/route.log; \
 	then echo "fails as it should: routed check on a summary with 4 slew violators"; \
 	else echo "FAIL  passes a broken input: routed check on a summary with 4 slew violators"; failed="$$failed bad-route"; fi; \
+	echo "b0-checks: $$(( $$(date +%s) - start )) s"; \
 	[ -z "$$failed" ] || { echo "b0-checks: failed:$$failed"; false; }
 
 # sign-off of both changed levels, the predictor first since the top's B0 layout holds it

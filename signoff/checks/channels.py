@@ -2,7 +2,7 @@
 import argparse
 import sys
 
-from common import BUILD, PARTITIONS, PHYSICAL, Report, fail_on_exception, lef_size, read_components
+from common import BUILD, PARTITIONS, PHYSICAL, Report, Revision, fail_on_exception, lef_size, read_components, revision_argument
 
 CHANNEL_LIMIT_UM = 12.0
 
@@ -35,17 +35,22 @@ def gaps(boxes):
 @fail_on_exception
 def main():
     parser = argparse.ArgumentParser(description="width of the plain channels between the top's partitions")
-    parser.add_argument("--def", dest="def_file", default=str(BUILD / "rwp_top/final.def"))
+    parser.add_argument("--def", dest="def_file", help="default: the revision's final DEF of the top")
     parser.add_argument("--pending", help="default: signoff/pending")
+    revision_argument(parser)
     arguments = parser.parse_args()
+    revision = Revision(arguments.revision)
+    key = revision.key("rwp_top")
+    def_file = arguments.def_file or revision.layout("rwp_top") / "final.def"
     report = Report("targets", arguments.pending)
 
+    # B0 keeps the partitions' A0 abstracts
     sizes = {level: lef_size(BUILD / level / f"{level}.lef", level) for level in PARTITIONS}
-    _, components = read_components(arguments.def_file)
+    _, components = read_components(def_file)
     boxes = {name: outline(x, y, orient, sizes[master]) for name, master, x, y, orient in components if master in sizes and x is not None}
     expected = sum(len(instances) for instances in PARTITIONS.values())
     if len(boxes) != expected:
-        report.cannot_run("rwp_top/channels", f"{len(boxes)} placed partitions in {arguments.def_file}, {expected} expected")
+        report.cannot_run(f"{key}/channels", f"{len(boxes)} placed partitions in {def_file}, {expected} expected")
         return report.finish()
     cells = [(x, y) for _, master, x, y, _ in components
              if x is not None and master.endswith(("_R", "_L", "_SL")) and not master.startswith(PHYSICAL)]
@@ -56,10 +61,10 @@ def main():
         holds = sum(band[0] <= x < band[2] and band[1] <= y < band[3] for x, y in cells)
         (filled if holds else plain).append((width, first, second, holds))
     if not plain:
-        report.cannot_run("rwp_top/channels", "no plain channel between partitions")
+        report.cannot_run(f"{key}/channels", "no plain channel between partitions")
         return report.finish()
     widest = max(plain)
-    report.item("rwp_top/channels", widest[0] <= CHANNEL_LIMIT_UM,
+    report.item(f"{key}/channels", widest[0] <= CHANNEL_LIMIT_UM,
                 f"widest plain channel {widest[0]:.2f} um between {widest[1]} and {widest[2]}, {len(plain)} plain channels "
                 f"(at most {CHANNEL_LIMIT_UM:g} um); {len(filled)} gaps hold cells: "
                 + ", ".join(f"{first} to {second} {width:.2f} um with {holds} cells" for width, first, second, holds in sorted(filled)))

@@ -13,6 +13,30 @@ LEVELS = ["rwp_slice", "rwp_pred", "rwp_top"]
 PARTITIONS = {"rwp_slice": ["u_slice0", "u_slice1", "u_slice2", "u_slice3"], "rwp_pred": ["u_pred"]}
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
 
+# revision B0 changes the predictor and the top by metal only and keeps A0's slice
+REVISIONS = ["a0", "b0"]
+B0_LEVELS = ["rwp_pred", "rwp_top"]
+
+# registers of the patched RTL that spare flops of the B0 layout hold, as the layout's map names them
+B0_SPARE_REGISTERS = {"rwp_pred": [], "rwp_top": ["u_fill.queue_full"] + [f"u_config.stall_count[{bit}]" for bit in range(4)]}
+
+
+class Revision:
+    def __init__(self, name):
+        self.name = name
+        self.b0 = name == "b0"
+        self.levels = B0_LEVELS if self.b0 else LEVELS
+        self.sources = BUILD / "b0" if self.b0 else ROOT
+        self.out = BUILD / "b0/checks" if self.b0 else OUT
+
+    def layout(self, level):
+        """Folder of a level's final layout, netlist and parasitics."""
+        return BUILD / "b0" / level if self.b0 and level in B0_LEVELS else BUILD / level
+
+    def key(self, level):
+        """A level's name in item keys, so that pending rows tell the revisions apart."""
+        return f"{level}_b0" if self.b0 and level in B0_LEVELS else level
+
 
 def read_pending(path=None):
     rows = {}
@@ -106,8 +130,38 @@ def read_components(path):
 
 
 def level_argument(parser):
-    parser.add_argument("--level", action="append", choices=LEVELS, help="default: every level")
+    parser.add_argument("--level", action="append", choices=LEVELS, help="default: every level of the revision")
     parser.add_argument("--pending", help="default: signoff/pending")
+    revision_argument(parser)
+
+
+def revision_argument(parser):
+    parser.add_argument("--revision", choices=REVISIONS, default="a0",
+                        help="b0: the B0 build under build/b0, with A0's slice (default a0)")
+
+
+def threads_argument(parser, default=4):
+    parser.add_argument("--threads", type=int, default=default, help=f"threads in all, default {default}")
+
+
+def sessions(threads, count, least=1):
+    """Sessions side by side, at most two, and the threads of each, within a budget of threads."""
+    jobs = max(1, min(2, count, threads // least))
+    return jobs, max(least, threads // jobs)
+
+
+def chosen_levels(parser, arguments):
+    revision = Revision(arguments.revision)
+    levels = arguments.level or revision.levels
+    for level in levels:
+        if level not in revision.levels:
+            parser.error(f"revision {revision.name} has no layout of its own at {level}")
+    return revision, levels
+
+
+def item_name(register):
+    """A register bit as an item key, without brackets, which pending patterns read as sets."""
+    return re.sub(r"\[(\d+)\]", r"_\1", register)
 
 
 def fail_on_exception(function):
@@ -120,9 +174,9 @@ def fail_on_exception(function):
     return wrapped
 
 
-def cell_models():
+def cell_models(out=OUT, sources=ROOT):
     """The kit's Verilog models at every threshold, empty fillers and taps, and the project's macro models."""
-    folder = OUT / "models"
+    folder = out / "models"
     folder.mkdir(parents=True, exist_ok=True)
     kit = PLATFORM / "verilog/stdcell"
     regular = "".join(sorted(path.read_text() for path in kit.glob("asap7sc7p5t_*_RVT_TT_*.v")))
@@ -135,4 +189,4 @@ def cell_models():
     physical = folder / "physical.v"
     physical.write_text("".join(f"module {name}_ASAP7_75t_{threshold}; endmodule\n"
                                 for name in ("FILLER", "FILLERxp5", "TAPCELL") for threshold in ("R", "L", "SL")))
-    return files + [physical] + sorted((ROOT / "tb/models").glob("fake*.sv"))
+    return files + [physical] + sorted((sources / "tb/models").glob("fake*.sv"))

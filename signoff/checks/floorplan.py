@@ -474,31 +474,34 @@ def main():
     parser.add_argument("--settings", nargs="*", help="flow settings that set the routing layers; default: the level's flow config")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files beyond the kit's")
     parser.add_argument("--pending", default=next((str(path) for path in (ROOT / "tb/pending", ROOT / "signoff/pending") if path.exists()), ""))
+    parser.add_argument("--revision", choices=["a0", "b0"], default="a0",
+                        help="b0 names the items LEVEL_b0, for a layout of revision B0, which keeps A0's targets")
     arguments = parser.parse_args()
 
     if not Path(arguments.def_file).is_file():
-        return cannot_run(arguments.level, f"there is no DEF {arguments.def_file}")
+        return cannot_run(f"{arguments.level}{'_b0' if arguments.revision == 'b0' else ''}", f"there is no DEF {arguments.def_file}")
     design = read_def(arguments.def_file)
     level = arguments.level or design["name"]
+    key = f"{level}_b0" if arguments.revision == "b0" else level
     targets = tomllib.loads(Path(arguments.targets).read_text())
     if level not in targets:
-        return cannot_run(level, f"no targets for {level} in {arguments.targets}")
+        return cannot_run(key, f"no targets for {level} in {arguments.targets}")
     target = targets[level]
     masters, sites = {}, {}
     for path in [KIT_LEF / name for name in KIT_LEFS] + [ROOT / name for name in target.get("lef", [])] + arguments.lef:
         if not Path(path).exists():
-            return cannot_run(level, f"there is no LEF {path}")
+            return cannot_run(key, f"there is no LEF {path}")
         read_lef(path, masters, sites)
     unknown = sorted({master for master, _ in design["components"].values()} - masters.keys())
     if unknown:
-        return cannot_run(level, f"no LEF for {', '.join(unknown[:5])}")
+        return cannot_run(key, f"no LEF for {', '.join(unknown[:5])}")
     if design["die"] is None:
-        return cannot_run(level, "the DEF has no DIEAREA")
+        return cannot_run(key, "the DEF has no DIEAREA")
     settings = arguments.settings
     if settings is None:
         settings = [path for pattern in target.get("settings", []) for path in sorted(ROOT.glob(pattern))]
 
-    report = Report(level, read_pending(arguments.pending))
+    report = Report(key, read_pending(arguments.pending))
     if "utilization_pct" in target:
         check_utilization(report, design, masters, sites, target)
     check_keepouts(report, design, masters, target)
@@ -506,10 +509,10 @@ def main():
     check_macros(report, design, masters, target)
     trace_chains(report, design, masters, target)
     check_layers(report, settings, target)
-    stale = [pattern for pattern in report.pending if pattern.startswith(f"floorplan/{level}/")
-             and not any(fnmatch.fnmatchcase(key, pattern) for key in report.waived)]
+    stale = [pattern for pattern in report.pending if pattern.startswith(f"floorplan/{key}/")
+             and not any(fnmatch.fnmatchcase(waived, pattern) for waived in report.waived)]
     report.item("pending", not stale, f"{len(stale)} pending rows match no failing item" + (f": {stale[0]}" if stale else ""))
-    print(f"floorplan {level}: {len(report.passed)} passed, {len(report.failed)} failed, {len(report.waived)} pending")
+    print(f"floorplan {key}: {len(report.passed)} passed, {len(report.failed)} failed, {len(report.waived)} pending")
     return 1 if report.failed else 0
 
 

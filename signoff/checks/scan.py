@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import random
 import re
 import subprocess
 import sys
 
-from common import BUILD, LEVELS, OUT, PARTITIONS, Report, ROOT, cell_models, fail_on_exception, level_argument
+from common import (B0_SPARE_REGISTERS, PARTITIONS, Report, ROOT, cell_models, chosen_levels, fail_on_exception, item_name,
+                    level_argument, threads_argument)
 
 PERIOD_NS = 10
 SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s", re.M)
@@ -24,23 +26,49 @@ def ports(netlist):
     return found
 
 
-def netlists(level, broken):
-    own = [broken or BUILD / level / "final.v"]
+def netlists(revision, level, broken):
+    own = [broken or revision.layout(level) / "final.v"]
     if level == "rwp_top":
-        own += [BUILD / partition / "final.v" for partition in PARTITIONS]
+        own += [revision.layout(partition) / "final.v" for partition in PARTITIONS]
     return own
 
 
-def break_chain(level, folder):
-    text = (BUILD / level / "final.v").read_text()
-    found = re.search(r"\.SI\(([^)]*)\)", text)
-    print(f"broken copy: {found[1].strip()} no longer reaches SI at offset {found.start()}")
+def break_chain(netlist, folder, instances=()):
+    """A copy of the netlist with SI pins tied to 0: the first in the file, or those of the named instances."""
+    text = netlist.read_text()
+    starts = [0]
+    if instances:
+        starts = []
+        for instance in instances:
+            found = re.search(rf"\s{re.escape(instance)}\s*\(", text)
+            if not found:
+                raise ValueError(f"no instance {instance} in {netlist}")
+            starts.append(found.end())
+    pins = [re.compile(r"\.SI\(([^)]*)\)").search(text, start) for start in starts]
+    for found, instance in zip(pins, instances or [None]):
+        print(f"broken copy: {found[1].strip()} no longer reaches SI{' of ' + instance if instance else ''} at offset {found.start()}")
+    for found in sorted(pins, key=lambda found: found.start(), reverse=True):
+        text = text[:found.start()] + ".SI(1'b0)" + text[found.end():]
     copy = folder / "broken.v"
-    copy.write_text(text[:found.start()] + ".SI(1'b0)" + text[found.end():])
+    copy.write_text(text)
     return copy
 
 
-def harness(level, port_list, cycles):
+def spare_flops(revision, level):
+    """Spare flops that hold registers of the patched RTL, from the map that the B0 layout writes."""
+    if not revision.b0:
+        return {}
+    path = revision.layout(level) / "spare_registers.txt"
+    if not path.is_file():
+        raise ValueError(f"no map of spare flops {path}")
+    held = dict(line.split()[::-1] for line in path.read_text().splitlines() if line.strip())
+    unheld = [register for register in B0_SPARE_REGISTERS[level] if register not in held]
+    if unheld:
+        raise ValueError(f"{path} gives no spare flop for {', '.join(unheld)}")
+    return held
+
+
+def harness(level, port_list, cycles, watched):
     width = port_list["scan_in"][1]
     connections = []
     for name, (direction, size) in port_list.items():
@@ -76,7 +104,7 @@ module scan_harness;
     for (int cycle = 0; cycle < {cycles}; cycle++) begin
       @(negedge clock);
       $display("OUT %b", scan_out);
-      scan_in = pattern[cycle];
+{"".join(f'      $display("FLOP {index} %b", dut.{instance}.QN);{chr(10)}' for index, instance in enumerate(watched))}      scan_in = pattern[cycle];
     end
     $finish;
   end
@@ -97,52 +125,83 @@ def chain_length(sent, seen):
     return None
 
 
-def check_level(report, level, arguments):
-    folder = OUT / "scan" / (level + ("_broken" if arguments.break_chain else ""))
+def check_level(report, revision, level, arguments):
+    key = revision.key(level)
+    broken_run = arguments.break_chain or arguments.break_spares
+    folder = revision.out / "scan" / (level + ("_broken" if broken_run else ""))
     folder.mkdir(parents=True, exist_ok=True)
-    broken = break_chain(level, folder) if arguments.break_chain else None
-    files = netlists(level, broken)
+    files = netlists(revision, level, None)
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
-        return report.cannot_run(f"{level}/inputs", f"no netlist {', '.join(missing)}")
+        return report.cannot_run(f"{key}/inputs", f"no netlist {', '.join(missing)}")
+    held = spare_flops(revision, level)
+    if arguments.break_spares and not held:
+        return report.cannot_run(f"{key}/inputs", "no spare flop holds a register of the patched RTL")
+    if broken_run:
+        files = netlists(revision, level, break_chain(files[0], folder, sorted(held.values()) if arguments.break_spares else ()))
     port_list = ports(files[0])
     if "scan_in" not in port_list or "scan_out" not in port_list:
-        return report.cannot_run(f"{level}/inputs", "the netlist has no scan_in and scan_out")
+        return report.cannot_run(f"{key}/inputs", "the netlist has no scan_in and scan_out")
     width = port_list["scan_in"][1]
 
     flops = len(SCAN_FLOP.findall(files[0].read_text()))
     if level == "rwp_top":
         for partition, instances in PARTITIONS.items():
-            flops += len(instances) * len(SCAN_FLOP.findall((BUILD / partition / "final.v").read_text()))
+            flops += len(instances) * len(SCAN_FLOP.findall(revision.layout(partition).joinpath("final.v").read_text()))
     cycles = arguments.cycles or (2600 if level == "rwp_top" else 1400)
 
     generator = random.Random(level)
     bits = [[generator.getrandbits(1) for _ in range(width)] for _ in range(cycles)]
+    watched = sorted(held.items())
     (folder / "pattern.txt").write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in bits))
-    (folder / "scan_harness.sv").write_text(harness(level, port_list, cycles))
-    models = cell_models()
+    (folder / "scan_harness.sv").write_text(harness(level, port_list, cycles, [instance for _, instance in watched]))
+    models = cell_models(revision.out, revision.sources)
     (folder / "files.f").write_text("\n".join(str(path) for path in models + files + [folder / "scan_harness.sv"]) + "\n")
 
     log = folder / "simulation.log"
     with open(log, "w") as stream:
         status = subprocess.run([str(ROOT / "tools/simulate"), "files.f", "scan_harness"], cwd=folder,
+                                env=dict(os.environ, SIM_THREADS=str(arguments.threads)),
                                 stdout=stream, stderr=subprocess.STDOUT, timeout=arguments.timeout).returncode
-    rows = [line.split()[1] for line in log.read_text(errors="replace").splitlines() if line.startswith("OUT ")]
-    if status or len(rows) != cycles or any(len(row) != width for row in rows):
-        return report.cannot_run(f"{level}/simulation", f"exit {status}, {len(rows)} of {cycles} cycles seen (see {log})")
+    lines = log.read_text(errors="replace").splitlines()
+    rows = [line.split()[1] for line in lines if line.startswith("OUT ")]
+    states = {index: "".join(line.split()[2] for line in lines if line.startswith(f"FLOP {index} ")).lower()
+              for index in range(len(watched))}
+    if status or len(rows) != cycles or any(len(row) != width for row in rows) \
+            or any(len(state) != cycles for state in states.values()):
+        return report.cannot_run(f"{key}/simulation", f"exit {status}, {len(rows)} of {cycles} cycles seen (see {log})")
 
     total = 0
+    lengths = {}
+    sent_by_chain = {}
     for chain in range(width):
         sent = "".join(str(row[chain]) for row in bits)
+        sent_by_chain[chain] = sent
         seen = "".join(row[width - 1 - chain] for row in rows).lower()
         found = chain_length(sent, seen)
         if found:
             total += found[0]
-            report.item(f"{level}/chain{chain}", True, f"{found[0]} flops, {found[1]} inversions")
+            lengths[chain] = found[0]
+            report.item(f"{key}/chain{chain}", True, f"{found[0]} flops, {found[1]} inversions")
         else:
             unknown = seen.count("x") + seen.count("z")
-            report.item(f"{level}/chain{chain}", False, f"scan_out[{chain}] never repeats scan_in[{chain}] ({unknown} of {cycles} cycles unknown)")
-    report.item(f"{level}/flops", total == flops, f"{total} flops shifted through {width} chains, {flops} scan flops in the netlist")
+            report.item(f"{key}/chain{chain}", False, f"scan_out[{chain}] never repeats scan_in[{chain}] ({unknown} of {cycles} cycles unknown)")
+    report.item(f"{key}/flops", total == flops, f"{total} flops shifted through {width} chains, {flops} scan flops in the netlist")
+
+    # each spare flop that B0 takes into use must carry a chain's pattern at its own place in the chain
+    for index, (register, instance) in enumerate(watched):
+        state = states[index]
+        found = next(((chain, *place) for chain, sent in sent_by_chain.items() if (place := chain_length(sent, state))), None)
+        if found and found[1] <= lengths.get(found[0], 0):
+            chain, place, inversions = found
+            report.item(f"{key}/{item_name(register)}", True,
+                        f"{instance} (holding {register}) shifts as flop {place} of chain {chain}'s {lengths[chain]}, "
+                        f"{inversions} inversions to its QN")
+        else:
+            unknown = state.count("x") + state.count("z")
+            where = f"its QN repeats scan_in[{found[0]}] {found[1]} cycles late, past the chain's end" if found else \
+                f"its QN repeats no scan input ({unknown} of {cycles} cycles unknown)"
+            report.item(f"{key}/{item_name(register)}", False, f"{instance} (holding {register}) does not shift: {where}")
 
 
 @fail_on_exception
@@ -152,10 +211,16 @@ def main():
     parser.add_argument("--cycles", type=int, help="shift cycles; default 1400, 2600 at the top")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--break-chain", action="store_true", help="cut the first SI connection in a copy of the netlist")
+    parser.add_argument("--break-spares", action="store_true",
+                        help="in B0, cut the SI connection of every spare flop that holds a register of the patched RTL")
+    threads_argument(parser)
     arguments = parser.parse_args()
+    revision, levels = chosen_levels(parser, arguments)
+    if arguments.break_spares and not revision.b0:
+        parser.error("--break-spares needs --revision b0")
     report = Report("scan", arguments.pending)
-    for level in arguments.level or LEVELS:
-        check_level(report, level, arguments)
+    for level in levels:
+        check_level(report, revision, level, arguments)
     return report.finish()
 
 
