@@ -276,25 +276,35 @@ checks-bad:
 
 # every level from a clean checkout to GDS, equivalence, revision B0 by metal only on the
 # routed A0 databases and its equivalence, then the sign-off command on every configuration
-# (each partition before the top that reads its verdict, and one top at a time; run it with make -j2)
-# and the project's own checks of both revisions. Each run keeps its report under
-# build/signoff/CONFIG, where the top's run finds its partitions' verdicts by their GDS, and
-# writes its figures to runs/signoff.csv
+# (each partition before the top that reads its verdict, and one top at a time) beside the
+# project's own checks of both revisions; run it with make -j3, so that the checks run while the
+# partitions' runs do. Each run keeps its report under build/signoff/CONFIG, where the top's run
+# finds its partitions' verdicts by their GDS, and writes its figures to runs/signoff.csv
 SIGNOFF_JOBS ?= 6
 SIGNOFF_CONFIGS := rwp_pred rwp_slice rwp_top rwp_pred_b0 rwp_top_b0
-.PHONY: signoff signoff-runs $(SIGNOFF_CONFIGS:%=signoff-run-%)
+.PHONY: signoff signoff-runs signoff-checks $(SIGNOFF_CONFIGS:%=signoff-run-%)
 signoff: route
-	@rm -f $(SIGNOFF_CONFIGS:%=build/signoff-%.status)
+	@rm -f $(SIGNOFF_CONFIGS:%=build/signoff-%.status) build/signoff-checks.status
 	@failed=""; $(MAKE) --no-print-directory equiv || failed="equiv"; \
 	$(MAKE) --no-print-directory b0-layout || failed="$$failed b0-layout"; \
 	$(MAKE) --no-print-directory b0-equiv || failed="$$failed b0-equiv"; \
-	$(MAKE) --no-print-directory signoff-runs; \
+	$(MAKE) --no-print-directory signoff-runs signoff-checks; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  [ "$$(cat build/signoff-$$config.status 2>/dev/null)" = 0 ] || failed="$$failed $$config"; \
 	done; \
-	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory b0-checks || failed="$$failed b0-checks"; \
+	grep -h -E '^(PASS|FAIL|OPEN) |^fails as it should|failed:' build/signoff-checks.log build/signoff-b0-checks.log; \
+	case "$$(cat build/signoff-checks.status 2>/dev/null)" in \
+	  0) ;; 1) failed="$$failed checks";; 2) failed="$$failed b0-checks";; *) failed="$$failed checks b0-checks";; \
+	esac; \
 	[ -z "$$failed" ] || { echo "make signoff: failed:$$failed"; false; }
+
+# the project's checks of both revisions, on the layouts that the sign-off runs judge; the status
+# is 1 when A0's fail, 2 when B0's fail and 3 when both do
+signoff-checks:
+	@mkdir -p build
+	@status=0; $(MAKE) --no-print-directory -k checks > build/signoff-checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory b0-checks > build/signoff-b0-checks.log 2>&1 || status=$$((status + 2)); \
+	echo $$status > build/signoff-checks.status; echo "project checks: $$(tail -n 1 build/signoff-b0-checks.log) (status $$status)"
 
 signoff-runs: $(SIGNOFF_CONFIGS:%=signoff-run-%)
 
@@ -345,9 +355,10 @@ include eco/b0.mk eco/b0_layout.mk
 
 # hand-off views of both revisions under build/handoff/REV/LEVEL: database, DEF, GDS, LEF
 # abstract, Liberty and SPEF at SS, TT and FF, the final netlist, the SDC of each mode, the
-# worst setup and hold paths of each mode at each corner, and a manifest of digests. Revision
-# B0 changes the predictor and the top; its slice is that of A0, and its predictor keeps A0's
-# abstract. The top's views are written from its routed database, one corner a session.
+# worst setup and hold paths of each mode at each corner (at the top also those of the flat
+# hierarchy), and a manifest of digests. Revision B0 changes the predictor and the top; its
+# slice is that of A0, and its predictor keeps A0's abstract. The top's views are written from
+# its routed database, one corner a session.
 HANDOFF_DIR := build/handoff
 handoff_blocks_A0 = $(foreach level,$(PARTITIONS),build/$(level)/$(level)_$(1).lib)
 handoff_blocks_B0 = build/rwp_slice/rwp_slice_$(1).lib $(B0_DIR)/rwp_pred/rwp_pred_$(1).lib
@@ -358,13 +369,25 @@ HANDOFF_RUNS := $(LEVELS:%=A0-%) $(LEVELS:%=B0-%)
 handoff: $(HANDOFF_RUNS:%=handoff-%)
 	@echo "hand-off views in $(HANDOFF_DIR)"
 
+# the top's hand-off also holds the worst paths of its revision's flat hierarchy, which the flat
+# timing check writes; its verdict goes with them, and a check that cannot run stops the hand-off
+handoff_flat_dir_A0 = build/checks/flat_timing
+handoff_flat_dir_B0 = $(B0_DIR)/checks/flat_timing
+handoff_flat_option_A0 =
+handoff_flat_option_B0 = --revision b0
+handoff_flat = mkdir -p $(HANDOFF_DIR) && python3 signoff/checks/flat_timing.py $(handoff_flat_option_$(1)) \
+  > $(HANDOFF_DIR)/flat_timing_$(1).log 2>&1; tail -n 1 $(HANDOFF_DIR)/flat_timing_$(1).log; \
+  ! grep -q 'cannot run' $(HANDOFF_DIR)/flat_timing_$(1).log
+
 define handoff_rule
 handoff-$(1)-$(2): route $(if $(filter B0,$(1)),$(B0_LEVELS:%=$(B0_DIR)/%/final.gds) $(CORNERS:%=$(B0_DIR)/rwp_pred/rwp_pred_%.lib))
+	$(if $(filter rwp_top,$(2)),@$(call handoff_flat,$(1)))
 	@PLATFORM_DIR=$(PLATFORM_DIR) LAYPNR=$(LAYPNR) THREADS=$(THREADS) \
 	  LIBS_ss="$(LIBS_ss) $(MACRO_LIBS_ss)" LIBS_tt="$(LIBS_tt) $(MACRO_LIBS_tt)" LIBS_ff="$(LIBS_ff) $(MACRO_LIBS_ff)" \
 	  $(if $(filter rwp_top,$(2)),BLOCK_LIBS_ss="$(call handoff_blocks_$(1),ss)" \
 	    BLOCK_LIBS_tt="$(call handoff_blocks_$(1),tt)" BLOCK_LIBS_ff="$(call handoff_blocks_$(1),ff)") \
 	  $(if $(filter rwp_pred,$(2)),LEF_SOURCE=build/rwp_pred/rwp_pred.lef) \
+	  $(if $(filter rwp_top,$(2)),FLAT_DIR=$(handoff_flat_dir_$(1)) FLAT_LOG=$(HANDOFF_DIR)/flat_timing_$(1).log) \
 	  tools/handoff $(1) $(2) $(call handoff_source_$(1),$(2)) $(HANDOFF_DIR)/$(1)/$(2)
 endef
 $(foreach rev,A0 B0,$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(rev),$(level)))))
