@@ -7,7 +7,9 @@ alone, by working concrete cases through it and recomputing its budgets.
 R1 to R11 came from the first review and R12 to R14 from a second review of
 the revised plan. R15 to R19 are faults that the message and pipeline models
 found in the protocol, and R20 to R22 faults that the first layout passes
-found in the floorplan and the timing plan. Each fault below was fixed, and
+found in the floorplan and the timing plan. R23 to R25 are gaps in what
+release 1.0 delivered, found by reading its hand-off as an integrator does.
+Each fault below was fixed, and
 *Gumala-RWP specification* states the result. Bench runs are named as in its
 Verification section, ``make model`` runs the message and pipeline models,
 and physical items are covered by the flow's runs. The counterexamples of the
@@ -273,3 +275,42 @@ yet run them as directed tests.
      - run records *First clock trees and routes of the three levels* and
        *Top route on the pipelined fill path*, whose remaining misses are
        the root clock gate's enable and the read outputs, workload run
+   * - R23
+     - Revision B0 at release 1.0. ``make b0-checks`` ran only the spare
+       count and the layout XOR. The spare flops that B0 rewires into the
+       fill-full flag and the stall count were never shifted through their
+       chains or simulated from reset, and flat timing, skew, idle power,
+       SLVT, spares, channels and the floorplan were never measured on the
+       B0 hierarchy. A B0 flop left off its chain, or a flat hold miss
+       through a rewired net, would have shipped unseen.
+     - medium
+     - ``make b0-checks`` runs every project check on B0 at both changed
+       levels and across the B0 hierarchy (the B0 top with the B0 predictor
+       and the A0 slices), and each new B0 item is seen to fail on a broken
+       input. The reset run of the patched RTL also requires the fill-full
+       flag, the stall count and the sticky bits to be known.
+     - ``make b0-checks`` in CI and in ``make signoff``, run record
+       *Release 1.0.1*
+   * - R24
+     - Partition benches at release 1.0. Seven mutants survived the unit
+       benches without analysis. One kept pool place 9 of the slice's fill
+       pool from ever being forced, so a fill row there could wait behind
+       reads for as long as a port kept its bank busy, beyond the stated
+       47-cycle bound. Another dropped fill credits that reach the
+       predictor while its clock gate is closed.
+     - medium
+     - Directed cases in the unit benches: the predictor's idle run, the
+       slice's forced-row timing in its fill run and the protected
+       reference in its victim run. The three survivors left are shown in
+       the specification's Verification section to change no output.
+     - the mutants check of rwp_pred, rwp_pred_b0 and rwp_slice
+   * - R25
+     - Hand-off at release 1.0. Each layout stream wrote its time into the
+       GDS header, so a rebuild from the committed files gave new GDS
+       bytes. The digests of the hand-off manifest could not be
+       reproduced, and a top's levels check refused a partition whose GDS
+       had been streamed again after its own run.
+     - low
+     - The streams write no time stamps.
+     - two streams of one database, and the hand-off manifests of two
+       builds from clean checkouts, in run record *Release 1.0.1*

@@ -15,8 +15,12 @@ rwp_slice, rwp_pred and rwp_top in the ``make signoff`` run at b0a318d.
 Revision B0 is signed off: rwp_pred_b0 and rwp_top_b0 gave SIGNOFF PASS
 in runs of their own at d01eafa, the top's fill-stall net driven by a spare
 buffer. Release 1.0 is the design and record of commit 6b90f94: all five
-configurations pass the release bars. The README gives the figures
-and what is open.
+configurations pass the release bars. Release 1.0.1 adds no change to
+the design. It runs every project check on B0 as on A0, adds the flat
+timing reports to the top's hand-off and streams each GDS without time
+stamps, so that a build from a clean checkout reproduces every digest of
+the hand-off manifests. It is not yet released. The README gives the
+figures and what is open.
 
 
 Levels and views
@@ -81,9 +85,20 @@ whatever of A0 and B0 is not yet built. Each folder holds:
      - timing/<mode>_<corner>_setup.rpt, _hold.rpt and _summary.txt
      - the five worst paths of each group, one mode and corner a session, on
        that corner's parasitics
+   * - flat timing reports (rwp_top only)
+     - timing/flat/<mode>_<corner>_setup.rpt and _hold.rpt at SS and FF,
+       timing/flat/summary.txt
+     - the worst path of each group across the revision's whole hierarchy,
+       every partition copy on its own parasitics, and the verdict of the
+       project's flat timing and skew check
    * - manifest
      - MANIFEST.txt
      - the SHA-256 digest of every file
+
+The GDS files carry no time stamps. Two builds from clean checkouts, with
+the thread counts of ``make signoff``, gave the same bytes in every file of
+every hand-off folder (run record *Release 1.0.1*), so the digests of
+MANIFEST.txt can be checked against a rebuild.
 
 Revision B0 leaves the slice unchanged: its B0 folder holds the A0 views.
 The B0 predictor keeps the A0 abstract, since a metal-only change moves no

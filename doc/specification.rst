@@ -1314,8 +1314,8 @@ CI runs on every landing:
 - the project's own target checks (``make checks``),
 - revision B0: the patched bench and coverage at both changed levels, the
   metal-only change on the routed A0 databases, its equivalence to the
-  patched RTL, the count of spares that each change uses and the layout XOR
-  through M1 (``make b0-bench``, ``b0-layout``, ``b0-equiv``, ``b0-checks``).
+  patched RTL, and every project check below on B0 (``make b0-bench``,
+  ``b0-layout``, ``b0-equiv``, ``b0-checks``).
 
 ``make signoff`` rebuilds both revisions from a clean checkout and runs the
 sign-off command on all five configurations (rwp_slice, rwp_pred, rwp_top,
@@ -1323,6 +1323,14 @@ rwp_pred_b0, rwp_top_b0) with these checks.
 
 The project's own checks measure the targets that the sign-off command
 leaves out. Each is also run on a broken input and must fail on it.
+``make checks`` runs them on A0 and ``make b0-checks`` on B0, at both
+changed levels and across the B0 hierarchy, which is the B0 top with the B0
+predictor and the A0 slices. The B0 flat timing takes the A0 top's port
+reference registers, because B0 moves no register and no clock buffer. On
+B0 the scan simulation also finds each spare flop that B0 uses (the
+fill-full flag and the four bits of the stall count) at a place inside a
+chain, and the reset simulation of the patched RTL requires those registers
+and the sticky status bits to be known.
 
 .. list-table::
    :header-rows: 1

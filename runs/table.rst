@@ -36,10 +36,18 @@ signoff_closure      rwp_slice GDS            0.0      0.0       7.8       113  
 signoff_closure      rwp_pred  GDS            23.8     0.0       6.2       1         0     3,728     b0a318d
 signoff_closure      rwp_top   GDS            13.9     0.0       8.4       1,734     0     15,462    b0a318d
 release              rwp_top   B0 GDS         13.9     0.0       8.4       n/a       0     15,462    b4d3db2
+release_1_0_1        rwp_slice GDS            0.0      0.0       7.8       113       0     12,659    c089de9
+release_1_0_1        rwp_pred  GDS            23.8     0.0       6.2       1         0     3,728     c089de9
+release_1_0_1        rwp_top   GDS            13.9     0.0       8.4       1,734     0     15,462    c089de9
+release_1_0_1        rwp_pred  B0 GDS         14.2     0.0       6.2       n/a       0     3,728     c089de9
+release_1_0_1        rwp_top   B0 GDS         13.9     0.0       8.4       n/a       0     15,462    c089de9
 ==================== ========= ============== ======== ========= ======== ========= ===== ========= =======
 
 The ``release`` row is the B0 top's metal-only stage after its slew fix;
-its area is that of A0, since B0 adds no instance.
+its area is that of A0, since B0 adds no instance. The ``release_1_0_1``
+rows are the build of record *Release 1.0.1*, which streams without time
+stamps. Its DEF files equal those of a clean build at 4ffe46a, and its
+figures those of ``signoff_closure``.
 
 The top's spine was 47.52 um in the first two runs and 84.24 um after.
 The global route of the top in ``top_spine_congestion`` failed, so its

@@ -42,11 +42,21 @@ tree at d01eafa, whose sign-off inputs equal 6b90f94's, `signoff run
 checks), rwp_slice (29), rwp_pred_b0 (30), rwp_top (30) and rwp_top_b0
 (31), each after a normal run whose figures `runs/signoff.csv` records
 (`runs/release.rst`). The project's own checks of B0 pass, the layout XOR
-through M1 among them. `signoff/pending` is empty. Weaknesses that stay
-listed: the surviving mutants named in `runs/release.rst`, typical-only
-SRAM views (every slack and power figure is an estimate), and a GDS stream
-that writes its time, so a rebuild gives new GDS bytes for its own runs to
-judge.
+through M1 among them. `signoff/pending` is empty.
+
+**Release 1.0.1 is not yet made.** It changes no RTL, constraint or layout
+script (`runs/release_1_0_1.rst`). Every project check now runs on B0 as on
+A0, and all pass on B0 (flat setup +2.9 ps at SS, hold +5.2 ps at FF, skew
+87.3 ps, idle power 5.6%, the spare flops of the B0 change shifting in
+their chains and known after reset). The partitions' unit benches have new
+directed cases, and their three remaining survivors are shown in the
+specification to change no output. Each GDS is streamed without time stamps,
+and two builds from clean checkouts gave the same digest for every file of
+the hand-off. What the release still needs is one `make signoff` from a
+clean checkout with SIGNOFF PASS on all five configurations, recorded, and
+then `make release`. Weaknesses that stay listed: the three surviving
+mutants of the partitions and the top's four, and typical-only SRAM views
+(every slack and power figure is an estimate).
 
 ## Targets and measured results
 
@@ -65,17 +75,19 @@ from the runs at d01eafa, all recorded in `runs/release.rst`.
 |---|---|---|---|---|---|---|---|
 | Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +25.0 ps | +14.7 ps | +25.0 ps | +14.5 ps | yes |
 | Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +5.7 ps | +5.4 ps | +5.7 ps | +5.4 ps | yes |
-| Flat timing across the hierarchy, both modes | 0 ps | | | setup +2.9 ps (SS), hold +5.2 ps (FF) | | not run | A0 yes |
-| Core skew across the hierarchy | at most 120 ps | | | 87.3 ps (SS), 47.3 ps (FF) | | not run | A0 yes |
+| Flat timing across the hierarchy, both modes | 0 ps | | | setup +2.9 ps (SS), hold +5.2 ps (FF) | | setup +2.9 ps (SS), hold +5.2 ps (FF) | yes |
+| Core skew across the hierarchy | at most 120 ps | | | 87.3 ps (SS), 47.3 ps (FF) | | 87.3 ps (SS), 47.4 ps (FF) | yes |
 | Read rows per 1,000 cycles (workload) | at least 3,960 | | | 3,963 | | 3,963 (bench) | yes |
 | Core cycles per installed tile (workload) | at most 10.0 | | | 9.8 | | 9.8 (bench) | yes |
 | Die area (outline goal) | 34,390 / 8,430 / 217,900 um2 | 34,180 | 8,326 | 217,804 | A0's | A0's | yes |
-| Standard-cell utilization of the free core (floorplan check) | 61 to 64% / 64 to 67% | 63.1% | 64.7% | (top: 25.3% in the flow) | A0's | A0's | yes |
-| SLVT cells | at most 35% | 23.3% | 5.3% | 11.6% | A0's cells | A0's cells | yes |
-| Plain top channels | at most 12 um | | | 4.32 um | | A0's | yes |
-| Idle over full-load standard-cell power (TT, flat) | at most 15% | | | 5.6% | | not measured | A0 yes |
-| Spare cells | at least 2% of cell area | 2.21% | 2.57% | 2.14% | | | yes |
-| Farthest instance from a spare kit | 20 um | 10.2 um | 10.2 um | 17.3 um | | | yes |
+| Standard-cell utilization of the free core (floorplan check) | 61 to 64% / 64 to 67% | 63.1% | 64.7% | (top: 25.3% in the flow) | 64.7% | (A0's) | yes |
+| SLVT cells | at most 35% | 23.3% | 5.3% | 11.6% | 5.3% | 11.6% | yes |
+| Plain top channels | at most 12 um | | | 4.32 um | | 4.32 um | yes |
+| Idle over full-load standard-cell power (TT, flat) | at most 15% | | | 5.6% | | 5.6% (B0 workload) | yes |
+| Spare cells | at least 2% of cell area | 2.21% | 2.57% | 2.14% | 2.57% | 2.14% | yes |
+| Farthest instance from a spare kit | 20 um | 10.2 um | 10.2 um | 17.3 um | 10.2 um | 17.3 um | yes |
+| Scan shift (project check) | every chain shifts, with every scan flop | pass | pass | pass | pass | pass, with B0's 5 spare flops in chains 17 and 18 | yes |
+| Four-state reset, fill-wait bound (project checks) | no unknown valid or ready output; 47 cycles | | | pass; 35 cycles | | pass, new registers known; 35 cycles | yes |
 | Spares used by the B0 change | at most 30 | | | | 6 gates | 19 gates, 5 flops | yes |
 | Layout XOR of A0 and B0 through M1 | no difference | | | | clean | clean | yes |
 | Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.64% VDD, 1.59% VSS (release run) | 0.47% | 1.64% VDD, 1.59% VSS | yes |
