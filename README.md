@@ -55,8 +55,9 @@ and two builds from clean checkouts gave the same digest for every file of
 the hand-off. What the release still needs is one `make signoff` from a
 clean checkout with SIGNOFF PASS on all five configurations, recorded, and
 then `make release`. Weaknesses that stay listed: the three surviving
-mutants of the partitions and the top's four, and typical-only SRAM views
-(every slack and power figure is an estimate).
+mutants of the partitions, the top's ten (four of them shown in the
+specification to change no output, six in control logic not analysed),
+and typical-only SRAM views (every slack and power figure is an estimate).
 
 ## Targets and measured results
 
