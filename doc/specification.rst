@@ -1491,6 +1491,14 @@ hold +5.4 ps at FF, worst slew 209.7 ps, supply drop 1.64%). A spare buffer
 on the fill-stall net mended the slew miss of the closing run (352 ps at
 SS, where a spare NOR2x1 drove the net). Release 1.0 is made: with the
 partitions' unit benches as their own benches, all five configurations
-gave SIGNOFF PASS with the release bars, the tops at d01eafa. The README holds the table of targets and the run
-records ``runs/signoff_closure.rst`` and ``runs/release.rst`` the details.
+gave SIGNOFF PASS with the release bars, the tops at d01eafa.
+
+Release 1.0.1 changes no RTL and no layout. Every project check passes on
+B0 at both changed levels and across the B0 hierarchy, with flat setup
++2.9 ps at SS, flat hold +5.2 ps at FF and a core skew of 87.3 ps. Each GDS
+is streamed without time stamps, and two builds from clean checkouts gave
+the same digest for every hand-off file. The release waits for one ``make
+signoff`` from a clean checkout and the release bars. The README holds the
+table of targets, and the run records ``runs/signoff_closure.rst``,
+``runs/release.rst`` and ``runs/release_1_0_1.rst`` the details.
 
