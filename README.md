@@ -132,11 +132,11 @@ result from the committed files.
 |---|---|
 | `bash .ci/run` | the test command of CI: lock, design, bench and coverage at every level, mutants, the flow through routing at every level, equivalence, early sign-off, the floorplan check, the project's own target checks, and B0's bench, layout, equivalence, spare count and layout XOR |
 | `make route` | every level of A0 from RTL to routed database, GDS and partition views |
-| `make signoff` | A0 and then B0 from a clean checkout, equivalence of both, the sign-off command on all five configurations and the project's own checks of both revisions (run it with `make -j2`) |
+| `make signoff` | A0 and then B0 from a clean checkout, equivalence of both, the sign-off command on all five configurations and, beside those runs, the project's own checks of both revisions (run it with `make -j3`) |
 | `make release` | the sign-off command with the release bars on all five configurations, after `make signoff` has passed and its `runs/signoff.csv` is committed |
-| `make handoff` | the hand-off views of both revisions under `build/handoff` (see *Gumala-RWP integration notes*) |
+| `make handoff` | the hand-off views of both revisions under `build/handoff`, with the flat timing reports of each revision's hierarchy and a manifest of digests that a rebuild reproduces (see *Gumala-RWP integration notes*) |
 | `make equiv`, `make b0-equiv` | each level's last netlist proved equal to its RTL, for A0 and for B0 |
-| `make checks`, `make b0-checks` | the targets that sign-off does not measure, for A0 and for B0 |
+| `make checks`, `make b0-checks` | the targets that sign-off does not measure, for A0 and for B0 (B0 also the spare count and the layout XOR), each check also on a broken input |
 | `make b0-bench`, `make b0-layout` | B0's bench at both changed levels; B0's layouts from the routed A0 databases |
 | `make model` | the protocol models (outside CI) |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of one configuration (rwp_slice, rwp_pred, rwp_top, rwp_pred_b0, rwp_top_b0) |
