@@ -166,3 +166,41 @@ at the command's limit of 12 runs, so both slice cases extend existing runs.
 The reasons for the three survivors are in the specification's Verification
 section. Two change power alone, and ``|hold_held`` is implied by the
 allocation history's valid bits.
+
+Sign-off runs on the new GDS
+----------------------------
+
+The new GDS bytes need new sign-off runs at every level. These ran on the
+build above with ``--record``, beside each other and beside the checks, so
+their times are longer than alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Run
+     - Verdict
+     - Figures
+   * - rwp_pred, rwp_slice (benches of 2f63c3f)
+     - SIGNOFF PASS (28), PASS (28)
+     - the partitions' views for the top's levels check
+   * - rwp_pred_b0 (benches of c160e4b)
+     - SIGNOFF PASS (29)
+     - setup +25.0 ps, hold +5.7 ps, drop 0.47%, mutants 29 of 30 and 19
+       of 20, 2,040 s for mutants
+   * - rwp_pred, rwp_slice (benches of f86ef83)
+     - SIGNOFF PASS (28), PASS (28)
+     - mutants 30 of 30 and 19 of 20 at both, setup +25.0 ps and +1.2 ps,
+       hold +5.7 ps and +7.6 ps, power 23.5 mW and 88.4 mW
+   * - rwp_top
+     - see below
+     - 
+   * - rwp_top_b0
+     - not run
+     - a top's run takes about two hours alone and cannot stand beside the
+       other top's run or a replica of CI for want of memory
+
+Every figure that these runs recorded equals ``runs/signoff.csv``, which
+none of them changed. The first partition runs read benches that changed
+while they ran (c160e4b landed seven minutes after they started), so only
+the second pair counts for the partitions' benches.

@@ -70,7 +70,12 @@ estimate. B0 columns are given where B0 changes the level; B0's slice is
 A0's. The partitions' drop and mutant figures, the B0 top's column and the
 release row come from the sign-off runs at 50e101b on the same layouts,
 the B0 top's column (after its slew fix at b4d3db2) and the A0 top's power
-from the runs at d01eafa, all recorded in `runs/release.rst`.
+from the runs at d01eafa, all recorded in `runs/release.rst`. The B0 figures
+of the project's checks (flat timing, skew, idle power, SLVT, spares,
+channels, utilization, scan, reset, fill wait) come from `make b0-checks` at
+32ed47f, and the partitions' mutant figures from their sign-off runs with
+the benches of f86ef83 (rwp_pred_b0 with those of c160e4b), on layouts equal
+to b0a318d's (`runs/release_1_0_1.rst`).
 
 | Target | Limit | rwp_slice | rwp_pred | rwp_top | B0: rwp_pred | B0: rwp_top | Met |
 |---|---|---|---|---|---|---|---|
@@ -94,7 +99,7 @@ from the runs at d01eafa, all recorded in `runs/release.rst`.
 | Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.64% VDD, 1.59% VSS (release run) | 0.47% | 1.64% VDD, 1.59% VSS | yes |
 | Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 233 ps) | 0 over (worst 209 ps) | 0 over | 0 over (worst 210 ps) | yes |
 | Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
-| Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 28, 18 | 29, 18 | 26, 14 | 29, 19 | 26, 14 | yes |
+| Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 30, 19 | 30, 19 | 26, 14 | 29, 19 | 26, 14 | yes |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
 | Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,167 | 68,332 | 20,303 | 68,637 | estimates |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS | yes |
