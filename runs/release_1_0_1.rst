@@ -204,3 +204,14 @@ Every figure that these runs recorded equals ``runs/signoff.csv``, which
 none of them changed. The first partition runs read benches that changed
 while they ran (c160e4b landed seven minutes after they started), so only
 the second pair counts for the partitions' benches.
+
+CI
+--
+
+A replica of CI (``.ci/run`` in a clean clone at d2ffcca, empty HOME) passed
+every step (``20 passed, 0 failed``) in 40 min 3 s, beside the A0 top's
+sign-off run. The flow took 954 s and the B0 stage 1,338 s, of which
+``make b0-checks`` took 864 s, with all 12 broken inputs failing as they
+should. CI now runs B0's patched bench beside the flow (236 s). The length
+is over the 30 minutes aimed at, mostly the top's early sign-off (1,315 s)
+and the B0 stage, which both start after the flow.
