@@ -193,11 +193,10 @@ their times are longer than alone:
      - mutants 30 of 30 and 19 of 20 at both, setup +25.0 ps and +1.2 ps,
        hold +5.7 ps and +7.6 ps, power 23.5 mW and 88.4 mW
    * - rwp_top (top bench of 2f63c3f)
-     - not finished
-     - 26 checks passed and none failed when this record was written, 4 h
-       into the run (slack, electrical, power, ir, drc, lvs, mutants and
-       crossings among them); routing, levels, goals and record had not
-       ended
+     - SIGNOFF PASS (29)
+     - setup +14.7 ps, hold +5.4 ps, power 479.6 mW, drop 1.64%, mutants
+       26 of 30 and 14 of 20, levels passed on the partitions' runs above,
+       15,114 s beside the other runs and CI's replica
    * - rwp_top_b0
      - not run
      - a top's run takes about two hours alone and cannot stand beside the

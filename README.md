@@ -53,8 +53,8 @@ directed cases, and their three remaining survivors are shown in the
 specification to change no output. Each GDS is streamed without time stamps,
 and two builds from clean checkouts gave the same digest for every file of
 the hand-off. On the new GDS, rwp_pred, rwp_slice and rwp_pred_b0 gave
-SIGNOFF PASS, and the A0 top's run had passed 26 checks with none failed
-when this was written. What the release still needs is one `make signoff` from a
+SIGNOFF PASS, and so did rwp_top (29 checks, its levels check on those
+partition runs). rwp_top_b0 has not been run on its new GDS. What the release still needs is one `make signoff` from a
 clean checkout with SIGNOFF PASS on all five configurations, recorded, and
 then `make release`. Weaknesses that stay listed: the three surviving
 mutants of the partitions, the top's ten (four of them shown in the
