@@ -207,6 +207,71 @@ none of them changed. The first partition runs read benches that changed
 while they ran (c160e4b landed seven minutes after they started), so only
 the second pair counts for the partitions' benches.
 
+One make signoff from a clean checkout
+--------------------------------------
+
+``make -j3 signoff THREADS=7 SIGNOFF_JOBS=5`` ran in a clean clone at
+5f29d15. Synthesis, the A0 layouts, the B0 metal-only layouts and both
+equivalence proofs took 22 minutes, and every GDS came out with the digests
+of the table above, a third build that reproduces them. All project checks
+of both revisions passed beside the partitions' runs: ``make checks`` (240
+passed, none failed, 8 broken inputs failing as they should) and ``make
+b0-checks`` (217 passed, none failed, 12 broken inputs failing as they
+should, 988 s), with B0's flat setup +2.9 ps at SS, flat hold +5.2 ps at FF,
+skew 87.3 ps at SS and 47.4 ps at FF, and idle power 5.6%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Configuration
+     - Normal run (``--record``)
+     - Figures
+   * - rwp_pred
+     - SIGNOFF PASS (27)
+     - setup +25.0 ps, hold +5.7 ps, 23.5 mW, mutants 30 of 30 and 19 of 20
+   * - rwp_slice
+     - SIGNOFF PASS (27)
+     - setup +1.2 ps, hold +7.6 ps, 88.4 mW, mutants 30 of 30 and 19 of 20
+   * - rwp_pred_b0
+     - SIGNOFF PASS (28)
+     - setup +25.0 ps, hold +5.7 ps, 23.5 mW, mutants 29 of 30 and 19 of 20
+   * - rwp_top
+     - SIGNOFF PASS (29)
+     - setup +14.7 ps, hold +5.4 ps, 479.6 mW, levels passed on the
+       partitions' runs above, 14,900 s beside the partitions' release runs
+   * - rwp_top_b0
+     - started after rwp_top, still running when this was recorded
+     - the B0 top's run waits for the A0 top's, for want of memory
+
+The clone lay where the lock folder is not found, so the partitions' runs
+gave the lock check as not applicable, one check fewer than the runs in the
+work tree. ``signoff lock`` in the clone then passed (LOCK PASS, 0 of 3
+files changed) once the folder was linked, and the tops' runs and the
+release runs below checked it. Every recorded figure equals
+``runs/signoff.csv``, which the runs left unchanged.
+
+The partitions' release runs (``make release-run-CONFIG SIGNOFF_JOBS=4``)
+ran in the same clone beside the A0 top's normal run, each after its normal
+run had recorded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Configuration
+     - Release run
+     - Notes
+   * - rwp_pred
+     - SIGNOFF PASS (29)
+     - release bars met, record compared (15 items)
+   * - rwp_slice
+     - SIGNOFF PASS (29)
+     - release bars met, record compared (15 items)
+   * - rwp_pred_b0
+     - SIGNOFF PASS (30)
+     - release bars met, frozen and record compared (15 items)
+
 CI
 --
 

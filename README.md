@@ -51,15 +51,24 @@ A0, and all pass on B0 (flat setup +2.9 ps at SS, hold +5.2 ps at FF, skew
 their chains and known after reset). The partitions' unit benches have new
 directed cases, and their three remaining survivors are shown in the
 specification to change no output. Each GDS is streamed without time stamps,
-and two builds from clean checkouts gave the same digest for every file of
-the hand-off. On the new GDS, rwp_pred, rwp_slice and rwp_pred_b0 gave
-SIGNOFF PASS, and so did rwp_top (29 checks, its levels check on those
-partition runs). rwp_top_b0 has not been run on its new GDS. What the release still needs is one `make signoff` from a
-clean checkout with SIGNOFF PASS on all five configurations, recorded, and
-then `make release`. Weaknesses that stay listed: the three surviving
-mutants of the partitions, the top's ten (four of them shown in the
-specification to change no output, six in control logic not analysed),
-and typical-only SRAM views (every slack and power figure is an estimate).
+and three builds from clean checkouts gave the same digest for every GDS.
+One `make -j3 signoff THREADS=7 SIGNOFF_JOBS=5` from a clean checkout at
+5f29d15 passed every project check of both revisions and gave SIGNOFF PASS
+at rwp_pred, rwp_slice and rwp_pred_b0, whose release runs then gave
+SIGNOFF PASS with the release bars (29, 29 and 30 checks). rwp_top gave SIGNOFF PASS (29 checks, setup +14.7 ps, hold +5.4 ps,
+479.6 mW) in the same make, its figures equal to the recorded ones.
+What the release still needs is the B0 top's normal run from that checkout
+and the release runs of both tops, each about two to four hours and one at
+a time. Weaknesses that stay listed: the three surviving mutants of the
+partitions; the top's ten, of which four are shown in the specification to
+change no output, three in control logic change power alone, and three in
+control logic change an output that the partitions' unit benches catch but
+the top's bench of this release does not (the above-left candidate of one
+reference, the score halving of one directory entry, the retire of one
+entry's failed fill); a reset pulse shorter than 0.5 ns on noc_rst_n, which
+can make the noc side issue a stale AR, where the interface states no
+minimum reset width; and typical-only SRAM views (every slack and power
+figure is an estimate).
 
 ## Targets and measured results
 
