@@ -34,7 +34,7 @@ module rwp_pred_alloc
 
   // rows wait five cycles for the slices' answers
   localparam int DELAY = 5;
-  localparam int HISTORY = 4;
+  localparam int HISTORY = 8;
   localparam logic [3:0] HISTORY_LAST_AGE = 4'd15;
   localparam int RECORD_W = 3 + 1 + 9 + 9 + 4 + SCORE_W;
   localparam int COLUMNS = 16;
@@ -206,7 +206,9 @@ module rwp_pred_alloc
     );
   end
 
-  // tiles allocated in the last 16 cycles, including the one granted last cycle
+  // tiles allocated in the last 16 cycles, including the one granted last cycle. the slices'
+  // presence bits miss the grants of the eight cycles from a row's entry to its own grant, and
+  // there is at most one grant a cycle, so eight entries cover them
   logic [HISTORY-1:0]       history_valid;
   logic [HISTORY-1:0][2:0]  history_ref;
   logic [HISTORY-1:0]       history_level;

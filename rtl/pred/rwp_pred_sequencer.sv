@@ -140,71 +140,76 @@ module rwp_pred_sequencer
 
   // superblock position and the one before it
   logic       same_row;
-  logic       next_row;
   logic       adjacent;
   logic       repeated;
   logic       follows_left;
   logic       follows_self;
-  logic       row_kept;
-  logic       row_advanced;
   logic [2:0] read_step;
   logic [2:0] final_ref;
   logic [31:0] final_mv;
 
   assign same_row = current_seen && head_data[14:8] == current_y;
-  assign next_row = current_seen && head_data[14:8] == current_y + 1'b1;
   assign adjacent = same_row && head_data[6:0] == current_x + 1'b1;
   assign repeated = same_row && head_data[6:0] == current_x;
   assign sb_x = current_x;
   assign sb_y = current_y;
 
-  // written flags per column and reference, row parity per column
+  // written flags per column and reference. the row that a column's flags belong to is kept in
+  // the unused vector slot of reference 7 (RAM 1, upper half of the column's second word), which
+  // the superblock read fetches for columns x and x + 1 and the first final vector of a row writes
   logic [COLUMNS-1:0][REFS-1:0] column_written;
-  logic [COLUMNS-1:0]           column_row;
+  logic [6:0]                   column_row;
+  logic [31:0]                  column_vector6;
+  logic                         row_stale;
+  logic                         above_row_ok;
+  logic                         above_right_row_ok;
   logic [REFS-1:0]              above_written;
   logic [REFS-1:0]              above_right_written;
+
+  assign above_row_ok = column_row == current_y - 1'b1;
+  assign above_right_row_ok = ram_rdata[1][38:32] == current_y - 1'b1;
 
   always_comb begin
     above_written = '0;
     above_right_written = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (7'(c) == current_x && column_row[c] != current_y[0]) begin
+      if (7'(c) == current_x && above_row_ok) begin
         above_written = column_written[c];
       end
-      if (7'(c) == current_x + 1'b1 && column_row[c] != current_y[0]) begin
+      if (7'(c) == current_x + 1'b1 && above_right_row_ok) begin
         above_right_written = column_written[c];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (state == SEQ_MV_READ && 7'(c) == current_x) begin
-        column_row[c] <= current_y[0];
-      end
-    end
-  end
-
-  // the flags cover rows sb_y - 1 and sb_y only, told apart by the row parity. a step to the next
-  // row keeps the columns written in the row left behind, any other row change clears them all,
-  // and the first final vector of a column in a row clears what the row above left in it
+  // the flags of a column that has none, or that belong to another row, give way to the new row's
   always_ff @(posedge clk) begin
     if (!rst_n || take_frame) begin
       column_written <= '0;
     end else begin
       for (int c = 0; c < COLUMNS; c++) begin
         if (state == SEQ_MV_READ && 7'(c) == current_x) begin
-          if (column_row[c] != current_y[0]) begin
+          if (row_stale) begin
             column_written[c] <= '0;
           end
           column_written[c][final_ref] <= 1'b1;
         end
-        if (state == SEQ_SB_READ && read_step == 3'd0) begin
-          if (!row_kept && !(row_advanced && column_row[c] != current_y[0])) begin
-            column_written[c] <= '0;
-          end
-        end
       end
+    end
+  end
+
+  // stored row and reference 6 vector of the current column, kept up to date by its own writes
+  always_ff @(posedge clk) begin
+    if (state == SEQ_SB_READ && read_step == 3'd2) begin
+      column_row <= ram_rdata[1][38:32];
+      column_vector6 <= ram_rdata[1][31:0];
+      row_stale <= !((|column_written[current_x]) && ram_rdata[1][38:32] == current_y);
+    end
+    if (state == SEQ_MV_WRITE) begin
+      row_stale <= 1'b0;
+    end
+    if (state == SEQ_MV_MERGE && final_ref == 3'd6) begin
+      column_vector6 <= final_mv;
     end
   end
 
@@ -218,8 +223,6 @@ module rwp_pred_sequencer
       current_seen <= 1'b0;
       follows_left <= 1'b0;
       follows_self <= 1'b0;
-      row_kept <= 1'b0;
-      row_advanced <= 1'b0;
       current_x <= '0;
       current_y <= '0;
       read_step <= '0;
@@ -260,8 +263,6 @@ module rwp_pred_sequencer
             current_seen <= 1'b1;
             follows_left <= adjacent;
             follows_self <= repeated;
-            row_kept <= same_row;
-            row_advanced <= next_row;
             if (adjacent) begin
               left_usable <= left_current;
               left_current <= '0;
@@ -277,14 +278,22 @@ module rwp_pred_sequencer
           end
         end
 
-        // read, merge and write back one half of a word
+        // read, merge and write back one half of a word. the first final vector of a column in a
+        // row also writes the row into RAM 1 in the merge cycle, while the word waits in its register
         SEQ_MV_READ: begin
-          ram_ce <= '0;
+          if (row_stale && final_ref != 3'd6) begin
+            ram_ce <= 2'b10;
+            ram_we <= 1'b1;
+            ram_addr <= {current_x, 1'b1};
+          end else begin
+            ram_ce <= '0;
+          end
           state <= SEQ_MV_MERGE;
         end
         SEQ_MV_MERGE: begin
           ram_ce <= 2'b01 << final_ref[2];
           ram_we <= 1'b1;
+          ram_addr <= {current_x, final_ref[1]};
           state <= SEQ_MV_WRITE;
         end
         SEQ_MV_WRITE: begin
@@ -337,7 +346,14 @@ module rwp_pred_sequencer
       final_mv <= packet_mv;
     end
     if (state == SEQ_MV_MERGE) begin
-      ram_wdata <= final_ref[0] ? {final_mv, ram_rdata[final_ref[2]][31:0]} : {ram_rdata[final_ref[2]][63:32], final_mv};
+      if (final_ref == 3'd6) begin
+        ram_wdata <= {25'd0, current_y, final_mv};
+      end else begin
+        ram_wdata <= final_ref[0] ? {final_mv, ram_rdata[final_ref[2]][31:0]} : {ram_rdata[final_ref[2]][63:32], final_mv};
+      end
+    end
+    if (state == SEQ_MV_READ) begin
+      ram_wdata <= {25'd0, current_y, column_vector6};
     end
   end
 

@@ -70,6 +70,7 @@ module rwp_top_fill
   logic [PTR_W:0]         read_gray_sync;
   logic [ROB_SLOTS-1:0]   done_sync;
   logic [ROB_SLOTS-1:0]   failed_sync;
+  logic                   noc_reset_catch;
   logic                   noc_alive;
   logic                   noc_alive_last;
   logic                   noc_idle_sync;
@@ -177,10 +178,20 @@ module rwp_top_fill
     .q(failed_sync)
   );
 
+  // a noc reset clears the catch register at once, so that one shorter than a core period is
+  // not missed, and the synchronizer behind it gives every register one settled edge
+  always_ff @(posedge free_clk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      noc_reset_catch <= 1'b0;
+    end else begin
+      noc_reset_catch <= 1'b1;
+    end
+  end
+
   rwp_sync #(.WIDTH(1)) u_noc_reset_sync (
     .clk(free_clk),
     .rst_n(rst_n),
-    .d(noc_rst_n),
+    .d(noc_reset_catch),
     .q(noc_alive)
   );
 

@@ -40,6 +40,7 @@ module rwp_top_noc
   localparam int PTR_W = $clog2(REQUEST_DEPTH);
 
   logic                   core_alive;
+  logic                   core_reset_clear_n;
   logic [PTR_W:0]         write_gray_sync;
   logic [ROB_SLOTS-1:0]   release_sync;
 
@@ -47,7 +48,10 @@ module rwp_top_noc
   logic [3:0]             head_slot;
   logic [31:0]            head_address;
   logic                   slot_clear;
+  logic                   load;
   logic                   pop;
+  logic                   ar_accept;
+  logic                   ar_stale;
 
   logic [ROB_SLOTS-1:0]   outstanding;
   logic [ROB_SLOTS-1:0]   stale;
@@ -64,10 +68,15 @@ module rwp_top_noc
   logic                   last_pending;
   logic [3:0]             last_slot;
 
-  // crossings from core_clk
+  // crossings from core_clk. a core reset clears its synchronizer at once, so that no request
+  // written before it is popped afterwards and a reset shorter than a noc period is not missed.
+  // core_alive then falls between edges: axi_arvalid is the only register that takes it with a
+  // set, and every other use is a clear that the next edges repeat
+  assign core_reset_clear_n = rst_n & core_rst_n;
+
   rwp_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_reset_clear_n),
     .d(core_rst_n),
     .q(core_alive)
   );
@@ -91,7 +100,8 @@ module rwp_top_noc
 
   // an id is reused only after its last read has ended and the core side has released it
   assign slot_clear = !outstanding[head_slot] && (done_toggle[head_slot] == release_sync[head_slot]);
-  assign pop = core_alive && (request_read_gray != write_gray_sync) && slot_clear && !axi_arvalid;
+  assign load = (request_read_gray != write_gray_sync) && slot_clear && !axi_arvalid;
+  assign pop = core_alive && load;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !core_alive) begin
@@ -110,7 +120,8 @@ module rwp_top_noc
   assign axi_arcache = 4'b0011;
   assign axi_arprot = 3'b000;
 
-  always_ff @(posedge clk) begin
+  // cleared by the noc reset at once, so that no AR is presented during it or after a short one
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
     end else if (axi_arvalid) begin
@@ -121,9 +132,20 @@ module rwp_top_noc
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (load) begin
       axi_arid <= head_slot;
       axi_araddr <= {head_address, 8'd0};
+    end
+  end
+
+  // an AR presented before a core reset is stale once accepted
+  assign ar_accept = axi_arvalid && axi_arready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_stale <= 1'b0;
+    end else begin
+      ar_stale <= axi_arvalid && !axi_arready && (ar_stale || !core_alive);
     end
   end
 
@@ -178,9 +200,9 @@ module rwp_top_noc
             stale[s] <= 1'b1;
           end
         end
-        if (pop && (head_slot == 4'(s))) begin
+        if (ar_accept && (axi_arid == 4'(s))) begin
           outstanding[s] <= 1'b1;
-          stale[s] <= 1'b0;
+          stale[s] <= ar_stale || !core_alive;
           slot_failed[s] <= 1'b0;
           beat[s] <= '0;
         end
@@ -202,11 +224,12 @@ module rwp_top_noc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // cleared with core_alive, so that the core side never takes a flag from before its reset
+  always_ff @(posedge clk or negedge core_reset_clear_n) begin
+    if (!core_reset_clear_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= core_alive && (outstanding == '0);
+      idle <= core_alive && (outstanding == '0) && !axi_arvalid;
     end
   end
 
