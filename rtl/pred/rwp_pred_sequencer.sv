@@ -163,6 +163,8 @@ module rwp_pred_sequencer
   logic                         row_stale;
   logic                         above_row_ok;
   logic                         above_right_row_ok;
+  logic [REFS-1:0]              column_flags;
+  logic [REFS-1:0]              right_flags;
   logic [REFS-1:0]              above_written;
   logic [REFS-1:0]              above_right_written;
 
@@ -170,17 +172,20 @@ module rwp_pred_sequencer
   assign above_right_row_ok = ram_rdata[1][38:32] == current_y - 1'b1;
 
   always_comb begin
-    above_written = '0;
-    above_right_written = '0;
+    column_flags = '0;
+    right_flags = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (7'(c) == current_x && above_row_ok) begin
-        above_written = column_written[c];
+      if (7'(c) == current_x) begin
+        column_flags = column_written[c];
       end
-      if (7'(c) == current_x + 1'b1 && above_right_row_ok) begin
-        above_right_written = column_written[c];
+      if (7'(c) == current_x + 1'b1) begin
+        right_flags = column_written[c];
       end
     end
   end
+
+  assign above_written = above_row_ok ? column_flags : '0;
+  assign above_right_written = above_right_row_ok ? right_flags : '0;
 
   // the flags of a column that has none, or that belong to another row, give way to the new row's
   always_ff @(posedge clk) begin
@@ -203,7 +208,7 @@ module rwp_pred_sequencer
     if (state == SEQ_SB_READ && read_step == 3'd2) begin
       column_row <= ram_rdata[1][38:32];
       column_vector6 <= ram_rdata[1][31:0];
-      row_stale <= !((|column_written[current_x]) && ram_rdata[1][38:32] == current_y);
+      row_stale <= !((|column_flags) && ram_rdata[1][38:32] == current_y);
     end
     if (state == SEQ_MV_WRITE) begin
       row_stale <= 1'b0;
