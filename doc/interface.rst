@@ -544,18 +544,21 @@ No port accepts a transfer while the logic behind it is in reset.
        until fills arrive. Registers, counters and sticky bits hold their
        reset values.
    * - core reset alone, noc_clk running
-     - An AR already presented stays until it is accepted. axi_rready stays
-       high, and the beats of all reads issued before the reset are taken
-       and dropped without setting any status bit. No AR is issued until all
-       of them have arrived.
+     - An AR already presented stays until it is accepted, also one that
+       the noc side presents within a flop's setup time of the reset's
+       assertion. axi_rready stays high, and the beats of all reads issued
+       before the reset are taken and dropped without setting any status
+       bit. No AR is issued until all of them have arrived.
    * - noc_rst_n low
      - axi_arvalid and axi_rready are low at every edge at which noc_rst_n is
-       low. noc_rst_n must be asserted only together with a reset of the
-       attached interconnect port, which discards all outstanding reads, so
-       no beat arrives afterwards for a read issued before it. All fills in
-       flight are retired without an install and counted in FILL_ERRORS,
-       also a tile that is being copied into its bank, whose remaining rows
-       are not written. NOC_RESET is set. The read ports and streams are not
+       low, also while noc_clk is stopped. A presented AR is withdrawn by a
+       noc reset of any width and is not presented after it. noc_rst_n must
+       be asserted only together with a reset of the attached interconnect
+       port, which discards all outstanding reads, so no beat arrives
+       afterwards for a read issued before it. All fills in flight are
+       retired without an install and counted in FILL_ERRORS, also a tile
+       that is being copied into its bank, whose remaining rows are not
+       written. NOC_RESET is set. The read ports and streams are not
        affected.
    * - noc_rst_n rises
      - axi_rready is high by the sixth noc_clk edge. Queued fill requests are

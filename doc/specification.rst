@@ -276,12 +276,18 @@ at address {c[6:0], r[1]}, in the low half when r[0] is 0. Because the store
 is written for row sb_y while the next superblock reads it as row sb_y - 1,
 the predictor reads the three above candidates before it writes the store.
 
-A written flag for each column and reference records whether the store holds
-a vector of that column written for row sb_y - 1 of the current frame. The
-above, above-left and above-right candidates are used only when their flag is
-set, so a vector left by an older row or an earlier frame is never used. The
-left candidate is used only when the superblock before was (sb_x - 1, sb_y)
-and sent a FINAL_MV packet for r. A FRAME packet clears all flags.
+Each column has a written flag for each reference. The flags of a column
+belong to the row whose final vectors last wrote the column, and that row is
+stored with the column's vectors, in bits [38:32] of RAM 1 at address
+{c[6:0], 1}, the half word that reference 7 leaves unused. The first final
+vector of a column in a row writes the row there and clears the column's flags
+of the other references, and each final vector sets the flag of its reference.
+The above and above-right candidates are used only when the column's stored
+row is sb_y - 1 and the reference's flag is set, whatever superblocks came
+between, so a vector left by an older row or an earlier frame is never used.
+The above-left candidate is used only when its flag is set. The left candidate
+is used only when the superblock before was (sb_x - 1, sb_y) and sent a
+FINAL_MV packet for r. A FRAME packet clears all flags.
 
 The collocated vector is projected by the ratio of temporal distances, for x
 and y separately, in seven pipeline stages. The shift is arithmetic (>>>) and
@@ -383,10 +389,13 @@ victim flags and presence of a row show the new entry only when the row is
 registered at A + 1 or later, and a row registered at A can still allocate at
 A + 8 from the old state. The predictor therefore ignores the candidates of
 that bank in the 10 allocation decisions after an allocation (A + 1 to A + 10,
-bank hold), two more than the loop needs. Because a PENDING entry counts as present, later rows see the tile as
-present, and the predictor does not allocate a tile again within 16 cycles of
-allocating it (duplicate filter, from a history of the last four
-allocations).
+bank hold), two more than the loop needs. Because a PENDING entry counts as
+present, later rows see the tile as present. A row sees in the presence bits
+only the allocations granted before it entered the loop, and its own grant
+comes eight cycles later. The predictor therefore keeps the last eight
+allocations, each for 16 cycles, and allocates none of their tiles again
+(duplicate filter). At most one tile is granted a cycle, so the eight entries
+cover every allocation that no presence bit shows yet.
 
 Quotas and victims
 ------------------
@@ -623,19 +632,28 @@ Each clock has its own reset, core_rst_n and noc_rst_n, asserted
 asynchronously and released through rwp_reset_sync in its own domain. The
 partitions receive the top's synchronized core reset and register it once at
 the pin, on the free clock. Each domain sees the other's reset through
-rwp_sync. A reset of either domain clears both halves of the request FIFO and
-all slot flags, each half through a synchronizer in its own domain. No port
-accepts a transfer while the logic behind it is in reset.
+rwp_sync, and both crossings catch a reset of any width. A core reset clears
+the noc side's synchronizer of the core reset asynchronously. A noc reset
+asynchronously clears a register on the free core clock, which feeds the core
+side's two-flop synchronizer. A reset of either domain clears both halves of
+the request FIFO and all slot flags, each half through a synchronizer in its
+own domain. No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone clears the core registers of all levels. All entries
 become INVALID, the read credits, queues, slot table, fill-request queue and
 status queue are emptied, the registers take their reset values and the
 counters and sticky bits clear. Requests in flight get no response. The noc
-side sees the reset, discards its half of the request FIFO, completes an AR
-that it has already presented (AXI requires this), and marks the reads in
-flight as stale. It keeps rready high and drops the beats of stale reads.
+side sees the reset at once. It stops taking requests, discards its half of
+the request FIFO, completes an AR that it has already presented (AXI requires
+this), and marks the reads in flight as stale. An AR that it presents within
+a flop's setup time of the reset's assertion is accepted too, and its read is
+marked stale. The noc side keeps rready high and drops the beats of stale
+reads.
 
-A noc reset alone clears the noc side and holds arvalid and rready low.
+A noc reset alone clears the noc side. axi_arvalid and axi_rready are cleared
+asynchronously, also with noc_clk stopped, so a noc reset of any width
+withdraws an AR that is presented, and its fill is retired like every fill
+held at the reset.
 noc_rst_n is asserted only together with a reset of the attached interconnect
 port, which discards all outstanding reads, so no beat arrives after the reset
 for a read issued before it. Without that rule, late beats of old reads could
@@ -649,12 +667,13 @@ of the tile follows the retire. The read ports, the streams and the
 fill-request queue keep running, and the queued requests wait.
 
 After either reset the core side issues no new fill until it sees a
-synchronized flag from the noc side that no read is in flight. That flag's
-synchronizer resets to busy. After a noc reset, new fills also wait until
-every slot held at the reset has retired, because the flag can arrive before
-the old slots are retired, and a fill issued then would be retired with them.
-The timing of ready after each reset is specified in *Gumala-RWP interface*,
-Resets.
+synchronized flag from the noc side that no read is in flight and no AR is
+presented, so no AR follows a core reset until every read outstanding at the
+reset has ended. That flag's synchronizer resets to busy. After a noc reset,
+new fills also wait until every slot held at the reset has retired, because
+the flag can arrive before the old slots are retired, and a fill issued then
+would be retired with them. The timing of ready after each reset is specified
+in *Gumala-RWP interface*, Resets.
 
 
 Revision B0
