@@ -192,12 +192,16 @@ scan shift the crossings between the two clocks, which the resets and scan
 inputs take, are bounded by one shift period (10 ns). test_mode and scan_en
 must be 0 in functional mode.
 
-Each side of the clock crossing catches the other's reset asynchronously, so
-a reset of either clock is seen by both sides whatever its width. A noc reset
-clears axi_arvalid at once and withdraws a presented AR, which is not
-presented again. A core reset stops the AXI master from issuing reads at
-once, and no AR follows until every read outstanding at the reset has ended.
-The timing at the ports is specified in *Gumala-RWP interface*, Resets.
+Each clock may run at any frequency up to its functional one in the table
+above, in any ratio to the other, and the throughput goals of
+*Gumala-RWP specification*, Throughput, hold at these rated frequencies.
+noc_clk may be stopped while noc_rst_n is held low. Each side of the clock
+crossing catches the other's reset asynchronously, so a reset of any width is
+seen by both sides. A noc reset clears axi_arvalid at once and withdraws a
+presented AR, which is not presented again. A core reset stops the AXI master
+from issuing reads at once, and no AR follows until every read outstanding at
+the reset has ended. The timing at the ports is specified in
+*Gumala-RWP interface*, Resets.
 
 
 Scan

@@ -216,6 +216,13 @@ Clocks, resets and test
      - 70
      - chain outputs
 
+Each clock may run at any frequency up to the one given above, in any ratio to
+the other, and the throughput goals of *Gumala-RWP specification*, Throughput,
+hold at these rated frequencies. Both reset crossings catch a reset of any
+width. Each reset synchronizer holds the registers of its domain in reset for
+at least two edges of its clock after the reset pin rises, which is all that
+the synchronous-reset registers need, so a reset has no minimum width.
+
 Edges and timing budgets
 ------------------------
 
@@ -305,8 +312,11 @@ Candidate stream
 
 Each word on cand_data is a packet, and its type is in bits [63:60]. Bits that
 are not listed are ignored and should be 0. Packets take effect in stream
-order. Types 1 to 5 go to the predictor and types 6 to 8 are handled in the
-top.
+order, except that the allocations of a SUPERBLOCK can continue after later
+packets. An INVALIDATE cancels the entries allocated up to the cycle in which
+the slices apply it. Later allocations of an earlier SUPERBLOCK stand, and
+their fills use the new BASE. Types 1 to 5 go to the predictor and types 6 to
+8 are handled in the top.
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +366,10 @@ top.
      - ignored, sets BAD_PACKET
 
 For each superblock the encoder sends the COLOC_MV packets that apply to it,
-then its SUPERBLOCK packet, then its FINAL_MV packets. How the predictor turns
-these into fetches is specified in *Gumala-RWP specification*, Prediction and
-allocation.
+then its SUPERBLOCK packet, then its FINAL_MV packets. COLOC_MV and FINAL_MV
+packets of reference 7 are ignored. A PASS of reference 7 sets FINE_PASS but
+protects no tile. How the predictor turns these into fetches is specified in
+*Gumala-RWP specification*, Prediction and allocation.
 
 An INVALIDATE packet is sent once the memory holds the new frames and their
 BASE registers point to them, because fills that leave after it fetch from
@@ -488,7 +499,9 @@ unused address returns 0. Bits above a register's field read as 0.
        full for 16 cycles running
    * - 3
      - NOC_RESET
-     - the core side sees a noc reset
+     - noc_rst_n is asserted while the core side is out of reset. A noc
+       reset that starts before the fifth core_clk edge after core_rst_n
+       rises may leave it clear.
    * - 7 to 4
      -
      - reserved, read as 0
@@ -503,9 +516,10 @@ where tiles_x is 480 at level 0 and 240 at level 1. Each fill that takes a
 reorder slot ends in one of three ways: the tile is installed (FILLS_DONE),
 the fill is retired after an error response or a noc reset (FILL_ERRORS), or
 the rows are dropped because an invalidation cancelled the entry, which
-neither counter counts. A noc reset retires every fill that holds a slot,
-also one still waiting in the crossing that has not reached AR and one whose
-tile is being copied into its bank, and counts each in FILL_ERRORS.
+neither counter counts. A cancelled fill that ends with an error response or a
+noc reset is counted in FILL_ERRORS. A noc reset retires every fill that holds
+a slot, also one still waiting in the crossing that has not reached AR and one
+whose tile is being copied into its bank, and counts each in FILL_ERRORS.
 
 
 AXI4 reads
@@ -611,7 +625,9 @@ Where requests meet
    * - Invalidation of a reference with fills in flight
      - VALID entries become INVALID at once. PENDING entries are cancelled,
        their rows are dropped, and they become INVALID when the fill retires.
-       Neither FILLS_DONE nor FILL_ERRORS counts them.
+       Neither FILLS_DONE nor FILL_ERRORS counts them, except that a
+       cancelled fill that ends with an error response or a noc reset is
+       counted in FILL_ERRORS.
    * - Invalidation in the cycle in which the last row of a fill is counted
      - The entry becomes INVALID and FILLS_DONE does not count it.
    * - Fill row and reads of its bank
