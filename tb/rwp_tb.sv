@@ -1209,17 +1209,53 @@ module rwp_tb;
     end
   endtask
 
+  // merged reads of the workload. seed 0 is the fixed stream, and any other seed puts its candidate block
+  // at a random place in the resident window, with random x offsets
+  int read_seed = 0;
+  int seed_count = 8;
+  int unsigned read_state = 1;
+
+  function automatic int read_random(int range);
+    read_state ^= read_state << 13;
+    read_state ^= read_state >> 17;
+    read_state ^= read_state << 5;
+    return int'(read_state % range);
+  endfunction
+
+  function automatic void seeded_reads(int seed, int n, ref int block_tx, ref int block_ty);
+    int x;
+    int y;
+    if (seed == 0) begin
+      x = 16 * 4 + 1 + (n % 12);
+      y = 16 + (n % 32);
+    end else begin
+      if (n == 0) begin
+        block_tx = 2 + read_random(7);
+        block_ty = read_random(5);
+      end
+      x = 16 * block_tx + 1 + read_random(12);
+      y = 16 * block_ty + (n % 32);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].push_back(make_read(0, 0, x + p, y, 1));
+    end
+  endfunction
+
   // keeps every port busy until feeding falls
   task automatic feed_reads(input int mode);
     int n = 0;
+    int seed = read_seed;
+    int block_tx = 4;
+    int block_ty = 1;
     while (feeding) begin
+      if (mode == 1 && seed != read_seed) begin
+        seed = read_seed;
+        read_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
+        n = 0;
+      end
       while (port_queue[0].size() < 8) begin
         if (mode == 1) begin
-          int x = 16 * 4 + 1 + (n % 12);
-          int y = 16 + (n % 32);
-          for (int p = 0; p < PORTS; p++) begin
-            port_queue[p].push_back(make_read(0, 0, x + p, y, 1));
-          end
+          seeded_reads(seed, n, block_tx, block_ty);
         end else if (mode == 2) begin
           random_reads(0, 1, 1, 2, 9, 0, 5, 5, 3);
         end else begin
@@ -1237,15 +1273,14 @@ module rwp_tb;
     int keys [$];
     logic [31:0] done_start;
     logic [31:0] done_end;
-    longint fill_start;
-    longint fill_end;
-    longint load_start;
     longint read_start;
-    longint read_end;
     longint rows_start;
-    longint rows_end;
     longint beats_start;
     longint noc_start;
+    longint worst_rows = -1;
+    real worst_tile = -1.0;
+    int segment = 4;
+    int windows = merged ? seed_count : 1;
     string prefix = merged ? "" : "independent_";
     program_bases(0);
     send_segment_paced(0);
@@ -1261,8 +1296,8 @@ module rwp_tb;
       exact_latency = '0;
     end
 
-    load_start = cycle;
     lockstep = merged;
+    read_seed = 0;
     $display("FIGURE load_start_ns %0d", longint'($realtime));
     feeding = 1;
     fork
@@ -1272,35 +1307,50 @@ module rwp_tb;
     send_segment(2);
     send_segment(3);
     cfg_read(REG_FILLS_DONE, done_start);
-    fill_start = last_accept_cycle;
-    read_start = cycle;
-    rows_start = responses_total;
-    beats_start = beats_total;
-    noc_start = noc_cycle;
-    for (int segment = 4; segment <= 10; segment++) begin
-      send_segment(segment);
-      core_cycles(200);
+
+    // each window queues seven superblocks at once and ends when the predictor answers the read behind them.
+    // the stream runs on to superblock 17 and then starts a new frame, whose windows have long been
+    // evicted, so every window installs new tiles at the full rate
+    for (int window = 0; window < windows; window++) begin
+      longint rows;
+      real per_tile;
+      read_seed = window;
+      read_start = cycle;
+      rows_start = responses_total;
+      beats_start = beats_total;
+      noc_start = noc_cycle;
+      repeat (7) begin
+        send_segment(segment);
+        segment = segment == 17 ? 1 : segment + 1;
+      end
+      cfg_read(REG_FILLS_DONE, done_end);
+      rows = (responses_total - rows_start) * 1000 / (cycle - read_start);
+      if (window == 0) begin
+        $display("FIGURE load_end_ns %0d", longint'($realtime));
+      end
+      if (done_end <= done_start) begin
+        fail($sformatf("seed %0d: no tile installed in the sustained fill window", window));
+        per_tile = 0.0;
+      end else begin
+        per_tile = real'(cycle - read_start) / real'(done_end - done_start);
+      end
+      $display("seed %0d: %0d read rows per 1000 cycles, %0.2f cycles per tile, %0d tiles in %0d cycles, read data channel busy %0d%%",
+               window, rows, per_tile, done_end - done_start, cycle - read_start,
+               (beats_total - beats_start) * 100 / (noc_cycle - noc_start));
+      if (worst_rows < 0 || rows < worst_rows) begin
+        worst_rows = rows;
+      end
+      if (per_tile > worst_tile) begin
+        worst_tile = per_tile;
+      end
+      done_start = done_end;
     end
-    cfg_read(REG_FILLS_DONE, done_end);
-    fill_end = last_accept_cycle;
-    read_end = cycle;
-    rows_end = responses_total;
     feeding = 0;
     wait_reads_idle();
     lockstep = 0;
-    $display("FIGURE load_end_ns %0d", longint'($realtime));
-    if (read_end - read_start > 0) begin
-      $display("FIGURE %sread_rows_per_kcycle %0d", prefix,
-               (rows_end - rows_start) * 1000 / (read_end - read_start));
-    end
-    if (done_end > done_start) begin
-      real per_tile = real'(fill_end - fill_start) / real'(done_end - done_start);
-      $display("FIGURE %sfill_cycles_per_tile %0.1f", prefix, per_tile);
-    end else begin
-      fail("no tile installed in the sustained fill window");
-    end
-    $display("max read latency %0d cycles, %0d fills, read data channel busy %0d%% of the fill window",
-             max_latency, ok_count, (beats_total - beats_start) * 100 / (noc_cycle - noc_start));
+    $display("FIGURE %sread_rows_per_kcycle %0d", prefix, worst_rows);
+    $display("FIGURE %sfill_cycles_per_tile %0.1f", prefix, worst_tile);
+    $display("max read latency %0d cycles, %0d fills", max_latency, ok_count);
     wait_quiet(300);
     check_counters(1);
 
@@ -2126,6 +2176,7 @@ module rwp_tb;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("seeds=%d", seed_count));
     void'($urandom(test_name.len() * 7919 + 17));
     load_cases();
     start_run();
