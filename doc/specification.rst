@@ -568,37 +568,49 @@ ports, so each forced row costs up to four rows. The fill-wait rule (see Bank
 arbitration and the fill-wait bound) keeps forced rows few, because a row
 that finds its bank busy waits in the pool while the pool has room.
 
-Both goals are met. The figures below are those of the run record
-*Sustained read and fill throughput*, from the simulator, and the sign-off
-bench group reports the same.
+The workload run warms up once and then measures eight read seeds, each over
+a window of seven superblocks, and prints the worst of each figure. Seed 0
+reads a fixed stream, and every other seed places the two-by-two tile block
+that the ports read at a random position in the resident window. The read
+goal is not met. Six of the eight seeds lose more than 40 rows per 1,000
+cycles, and the fill goal is met at every seed with no margin. The figures
+below are those of the run record *Throughput over several read seeds*, from
+the simulator.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 22 16
+   :widths: 40 18 24 10
 
    * - Figure printed by the bench
      - Goal
-     - Measured
+     - Measured (worst, range of 8 seeds)
+     - Met
    * - read_rows_per_kcycle (workload)
      - at least 3,960
-     - 3,963
+     - 3,872 (3,872 to 3,966)
+     - no
    * - fill_cycles_per_tile (workload)
      - at most 10.0
-     - 9.8
+     - 10.0 (9.59 to 10.00)
+     - yes
    * - independent_read_rows_per_kcycle
      - reported
-     - 3,953
+     - 3,953 (one seed)
+     -
    * - independent_fill_cycles_per_tile
      - reported
-     - 10.0
+     - 10.0 (one seed)
+     -
 
-The read goal is met by 3 rows per 1,000 cycles, which is a thin margin. The
-testbench runs one fixed seed, so the margin has not been tested with other
-traffic. In the workload run a slot lives 132 ns, of which 93 ns pass between
-the AR and the first beat, including 13 ns of queueing behind other reads on
-an R channel that is 90% busy. That leaves 1 ns of the 133 ns that sixteen
-slots allow at the full fill rate, so a read latency above 80 ns can lower
-the fill rate. Forced writes are 29 in 3,106 cycles.
+Every lost row is a cycle in which a forced fill row takes a bank that the
+merged reads hold. The reads hold one bank in each of two slices for 16 cycles
+at a time, so a tile that lands in such a bank fills the pool, and its rows
+are forced by the full pool or at the 32-cycle limit. Seeds whose block lies
+in the slices that receive most fills lose the most. The same full pools hold
+the reorder slots while the fill engine waits for pool credits, which sets the
+fill figure. Three changes were tried in simulation (hiding the victim of a
+bank that reads hold, a 64-cycle limit, a pool of 24 rows), and none met the
+read goal at every seed, so the goal is listed as open.
 
 Invalidation
 ============
