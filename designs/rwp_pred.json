@@ -35,7 +35,9 @@
       "+test=repeat +seed=1",
       "+test=clamp +seed=1",
       "+test=victim +seed=1",
-      "+test=idle +seed=1"
+      "+test=idle +seed=1",
+      "+test=duplicate +seed=1",
+      "+test=rowjump +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

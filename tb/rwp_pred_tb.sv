@@ -9,6 +9,8 @@ module rwp_pred_tb;
   localparam int NONE = -1000;
   localparam int RING = 32;
   localparam int MAX_GRANTS = 64;
+  localparam int DUPLICATE_EDGES = 16;
+  localparam int PRESENT_EDGES = 64;
 
   typedef struct packed {
     bit halve;
@@ -137,6 +139,7 @@ module rwp_pred_tb;
   int  store_y [SB_COLUMNS][REFS][2];
   bit  model_fine_valid = 1'b0;
   int  model_fine_ref = 0;
+  bit  model_built [int];
 
   // rows in flight towards their allocation, by registration edge
   flight_t flights [RING];
@@ -158,6 +161,11 @@ module rwp_pred_tb;
   int    percent_valid = 40;
   int    percent_free = 30;
   int    score_limit = 10;
+  int    refetch_skip = 0;
+
+  // rows that found missing a tile allocated less than 16 cycles before
+  int filter_rows = 0;
+  int filter_depth = 0;
 
   // reporting
   task automatic fail(input string message);
@@ -348,6 +356,11 @@ module rwp_pred_tb;
     return 1'b0;
   endfunction
 
+  // candidates in the order of the footprint rows: collocated, above, left, above-left, above-right
+  function automatic int candidate_key(input int x, input int y, input int r, input int kind);
+    return ((y * SB_COLUMNS + x) * REFS + r) * 5 + kind;
+  endfunction
+
   task automatic model_superblock(input int x, input int y);
     bit left_ok [REFS];
     int left_x [REFS];
@@ -377,6 +390,13 @@ module rwp_pred_tb;
       cand_y[r][2] = left_y[r];
       ok[r][3] = y > 0 && x > 0 && above_vector(x - 1, r, y - 1, 2, cand_x[r][3], cand_y[r][3]);
       ok[r][4] = y > 0 && x < SB_COLUMNS - 1 && above_vector(x + 1, r, y - 1, 1, cand_x[r][4], cand_y[r][4]);
+    end
+    for (int r = 0; r < REFS; r++) begin
+      for (int kind = 0; kind < 5; kind++) begin
+        if (model_enable[r] && ok[r][kind]) begin
+          model_built[candidate_key(x, y, r, kind)] = 1'b1;
+        end
+      end
     end
     marker = '0;
     marker.halve = 1'b1;
@@ -533,6 +553,26 @@ module rwp_pred_tb;
           end
         end
       end
+      // the collocated footprint allocates column 0 in its row refetch_skip and column 1 in the rows after
+      // it, which keeps the bank holds off slice tx % 4. the other rows of level 0 find every tile missing
+      "refetch": begin
+        if (row.level == 0 && row.weight == 8 && index == refetch_skip) begin
+          set_missing(a, row, 0);
+          offer(a, row.tx % 4, 0, 1'b1, 3, 0);
+        end else if (row.level == 0 && row.weight == 8 && index > refetch_skip) begin
+          set_missing(a, row, 1);
+          offer(a, (row.tx + 1) % 4, index % BANKS, 1'b1, index, 0);
+        end else if (row.level == 0 && row.weight != 8) begin
+          for (int j = 0; j <= row.span; j++) begin
+            set_missing(a, row, j);
+          end
+          for (int k = 0; k < SLICES; k++) begin
+            for (int b = 0; b < BANKS; b++) begin
+              offer(a, k, b, 1'b1, 8 + b, 0);
+            end
+          end
+        end
+      end
       // the lone row of the superblock allocates
       "lone_row": begin
         if (index == 0) begin
@@ -563,6 +603,20 @@ module rwp_pred_tb;
     return a;
   endfunction
 
+  // a tile allocated at edge A is present for the rows registered from A + 1 on. fills and evictions
+  // are not modelled, so the tile stays present for PRESENT_EDGES, well past the duplicate filter
+  function automatic answer_t show_allocated(input answer_t a, input row_t row, input int p);
+    int j;
+    foreach (grants[i]) begin
+      j = grants[i].tx - row.tx;
+      if (grants[i].edge_a < p && grants[i].edge_a >= p - PRESENT_EDGES && grants[i].ref_id == row.ref_id
+          && grants[i].level == row.level && grants[i].ty == row.ty && j >= 0 && j <= row.span) begin
+        a.present[4 * ((row.tx + j) % 4) + j / 4] = 1'b1;
+      end
+    end
+    return a;
+  endfunction
+
   // allocation check
   function automatic int count_grants(input int after_edge, input int until_edge);
     int n;
@@ -575,27 +629,38 @@ module rwp_pred_tb;
     return n;
   endfunction
 
-  // 0: not a duplicate, 1: a duplicate, 2: either
-  // either is accepted one cycle past the 16, and once four newer allocations have been made,
-  // because the filter keeps only the last four
+  function automatic bit same_tile(input grant_t g, input int ref_id, input int level, input int tx, input int ty);
+    return g.ref_id == ref_id && g.level == level && g.tx == tx && g.ty == ty;
+  endfunction
+
+  // 0: not a duplicate, 1: a duplicate, 2: either, which is accepted one cycle past the 16
   function automatic int duplicate_state(input row_t row, input int tile_x, input int d);
     int state;
     int age;
-    int later;
     state = 0;
     foreach (grants[i]) begin
-      if (grants[i].ref_id == row.ref_id && grants[i].level == row.level && grants[i].ty == row.ty
-          && grants[i].tx == tile_x) begin
+      if (same_tile(grants[i], row.ref_id, row.level, tile_x, row.ty)) begin
         age = d - grants[i].edge_a;
-        later = count_grants(grants[i].edge_a, d - 1);
-        if (age <= 16 && later <= 3) begin
+        if (age <= DUPLICATE_EDGES) begin
           state = 1;
-        end else if (age <= 17 && state == 0) begin
+        end else if (age <= DUPLICATE_EDGES + 1 && state == 0) begin
           state = 2;
         end
       end
     end
     return state;
+  endfunction
+
+  // allocations since the tile's last one, when that lies within the 16 cycles, else -1
+  function automatic int grants_since(input row_t row, input int tile_x, input int d);
+    int since;
+    since = -1;
+    foreach (grants[i]) begin
+      if (same_tile(grants[i], row.ref_id, row.level, tile_x, row.ty) && d - grants[i].edge_a <= DUPLICATE_EDGES) begin
+        since = count_grants(grants[i].edge_a, d - 1);
+      end
+    end
+    return since;
   endfunction
 
   // 0: usable, 1: on hold
@@ -662,6 +727,7 @@ module rwp_pred_tb;
     int s;
     int b;
     int tile_x;
+    int since;
     bit credit_open;
     bit [15:0] duplicate;
     bit [15:0] duplicate_base;
@@ -678,6 +744,11 @@ module rwp_pred_tb;
       duplicate_base[j] = state == 1;
       if (state == 2) begin
         open_column.push_back(j);
+      end
+      since = grants_since(f.row, f.row.tx + j, d);
+      if (since >= 0 && !f.answer.present[4 * ((f.row.tx + j) % 4) + j / 4]) begin
+        filter_rows++;
+        filter_depth = since > filter_depth ? since : filter_depth;
       end
     end
     held_base = '0;
@@ -746,6 +817,13 @@ module rwp_pred_tb;
           || int'(al_score) != f.row.weight) begin
         fail($sformatf("al_tag %h al_score %0d for tile %0d of row %s", al_tag, al_score, tile_x,
                        row_text(f.row)));
+      end
+      foreach (grants[i]) begin
+        if (same_tile(grants[i], f.row.ref_id, f.row.level, tile_x, f.row.ty)
+            && d - grants[i].edge_a <= DUPLICATE_EDGES) begin
+          fail($sformatf("tile ref %0d level %0d tx %0d ty %0d allocated again %0d cycles after its allocation",
+                         f.row.ref_id, f.row.level, tile_x, f.row.ty, d - grants[i].edge_a));
+        end
       end
     end
     known = 1'b0;
@@ -885,7 +963,7 @@ module rwp_pred_tb;
       f.valid = 1'b1;
       f.edge_p = edge_count;
       f.index = row_index;
-      f.answer = make_answer(f.row, row_index);
+      f.answer = show_allocated(make_answer(f.row, row_index), f.row, edge_count);
       row_index++;
       flights[slot] = f;
       decisions_open++;
@@ -943,7 +1021,7 @@ module rwp_pred_tb;
     while (credit_edges.size() > 0 && credit_edges[0] < edge_count - 40) begin
       void'(credit_edges.pop_front());
     end
-    while (grants.size() > 0 && grants[0].edge_a < edge_count - 40 && grants.size() > 20) begin
+    while (grants.size() > 0 && grants[0].edge_a < edge_count - PRESENT_EDGES) begin
       void'(grants.pop_front());
     end
   endtask
@@ -1051,6 +1129,36 @@ module rwp_pred_tb;
     words.push_back(pkt_frame(enables, distances));
   endtask
 
+  // a superblock elsewhere in the frame, two columns clear of the run and of earlier detours. the design
+  // keeps one row for all references of a column and takes the above-left vector only from the superblock
+  // before, so a column met again out of row order would part it from the model
+  task automatic send_detour(input int first_x, input int last_x, ref int used [$]);
+    int x;
+    int finals;
+    bit clear;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      x = urand(SB_COLUMNS);
+      clear = x < first_x - 2 || x > last_x + 2;
+      foreach (used[i]) begin
+        clear = clear && (x < used[i] - 2 || x > used[i] + 2);
+      end
+      if (clear) begin
+        used.push_back(x);
+        if (chance(30)) begin
+          words.push_back(pkt_coloc(urand(REFS), random_distance(), random_vector(), random_vector()));
+        end
+        words.push_back(pkt_superblock(x, urand(SB_ROWS)));
+        finals = urand(128);
+        for (int r = 0; r < REFS; r++) begin
+          if (finals[r] && chance(50)) begin
+            words.push_back(pkt_final(r, random_vector(), random_vector()));
+          end
+        end
+        return;
+      end
+    end
+  endtask
+
   // raster runs of superblocks over a few rows, with random vectors and slice answers
   task automatic run_raster(input int frames);
     int first_x;
@@ -1060,8 +1168,10 @@ module rwp_pred_tb;
     int finals;
     int pool_x [4];
     int pool_y [4];
+    int detours [$];
     for (int frame = 0; frame < frames; frame++) begin
       settle();
+      detours.delete();
       random_config();
       send_frame(1 + urand(127));
       case (urand(4))
@@ -1102,7 +1212,10 @@ module rwp_pred_tb;
             settle();
           end
         end
-        // next row, or a jump that forgets the row above
+        // next row, or a jump that forgets the row above, often after a detour
+        if (chance(30)) begin
+          send_detour(first_x, last_x, detours);
+        end
         y = chance(80) ? y + 1 : y + 2 + urand(8);
         if (y > SB_ROWS - 1) begin
           y = 0;
@@ -1314,6 +1427,160 @@ module rwp_pred_tb;
     settle();
   endtask
 
+  // the above footprint starts refetch_skip tile rows below the collocated one, at the tile that the
+  // collocated row refetch_skip allocates. the predictor leaves three idle cycles between the two
+  // candidates' rows, so from a skip of 4 on the above's first row registers no later than that allocation
+  // and is decided 8 - refetch_skip allocations after it
+  task automatic run_duplicate();
+    for (int r = 0; r < REFS; r++) begin
+      cfg_quota[r*QUOTA_W +: QUOTA_W] = 5'd16;
+    end
+    cfg_prot_valid = 1'b0;
+    wait_edges(16);
+    policy = "refetch";
+    filter_rows = 0;
+    filter_depth = 0;
+    for (int k = 3; k <= 8; k++) begin
+      settle();
+      wait_edges(20);
+      refetch_skip = k;
+      send_frame_with(7'b0000100, 1);
+      words.push_back(pkt_superblock(40, 29));
+      words.push_back(pkt_final(2, 0, 8 + 16 * k));
+      words.push_back(pkt_coloc(2, 1, 0, 8));
+      words.push_back(pkt_superblock(40, 30));
+      settle();
+    end
+    policy = "random";
+    $display("duplicate: %0d rows found a tile of the last 16 cycles missing, up to %0d allocations after it",
+             filter_rows, filter_depth);
+    if (filter_depth < 4) begin
+      fail($sformatf("no row met a tile allocated 4 or more allocations before it (at most %0d)", filter_depth));
+    end
+  endtask
+
+  function automatic bit built(input int x, input int y, input int r, input int kind);
+    return model_built.exists(candidate_key(x, y, r, kind));
+  endfunction
+
+  task automatic expect_built(input int x, input int y, input int r, input int kind, input bit wanted);
+    string names [5];
+    names = '{"collocated", "above", "left", "above-left", "above-right"};
+    if (built(x, y, r, kind) != wanted) begin
+      fail($sformatf("the stream model %s the %s candidate of reference %0d at superblock (%0d, %0d)",
+                     wanted ? "lacks" : "has", names[kind], r, x, y));
+    end
+  endtask
+
+  task automatic jump_frame(input int enables);
+    settle();
+    random_config();
+    model_built.delete();
+    send_frame_with(enables, 1);
+  endtask
+
+  // a last superblock without candidates, so that a row left out shows at its sb_halve
+  task automatic close_jump();
+    words.push_back(pkt_superblock(0, 0));
+    settle();
+  endtask
+
+  // above and above-right candidates after a superblock of another row, from the flags' own row
+  task automatic run_rowjump();
+    policy = "greedy";
+
+    // a column written for row 20 serves row 21 after a superblock of row 45
+    jump_frame(7'b0000001);
+    words.push_back(pkt_superblock(50, 20));
+    words.push_back(pkt_final(0, 0, 0));
+    words.push_back(pkt_superblock(10, 45));
+    words.push_back(pkt_superblock(50, 21));
+    close_jump();
+    expect_built(50, 21, 0, 1, 1'b1);
+
+    // the same for the above-right column, and for a column that the jump itself writes
+    jump_frame(7'b0000011);
+    words.push_back(pkt_superblock(50, 20));
+    words.push_back(pkt_final(0, 16, 8));
+    words.push_back(pkt_final(1, -40, 0));
+    words.push_back(pkt_superblock(51, 20));
+    words.push_back(pkt_final(0, -16, 24));
+    words.push_back(pkt_superblock(10, 45));
+    words.push_back(pkt_final(1, 32, -8));
+    words.push_back(pkt_superblock(50, 21));
+    words.push_back(pkt_superblock(10, 46));
+    close_jump();
+    expect_built(50, 21, 0, 1, 1'b1);
+    expect_built(50, 21, 1, 1, 1'b1);
+    expect_built(50, 21, 0, 4, 1'b1);
+    expect_built(50, 21, 1, 4, 1'b0);
+    expect_built(10, 46, 1, 1, 1'b1);
+
+    // row 17 is three rows above row 20, not one
+    jump_frame(7'b0000001);
+    words.push_back(pkt_superblock(50, 17));
+    words.push_back(pkt_final(0, 0, 0));
+    words.push_back(pkt_superblock(51, 17));
+    words.push_back(pkt_final(0, 8, 8));
+    words.push_back(pkt_superblock(10, 45));
+    words.push_back(pkt_superblock(50, 20));
+    close_jump();
+    expect_built(50, 20, 0, 1, 1'b0);
+    expect_built(50, 20, 0, 4, 1'b0);
+
+    // the stored row lies beside the vector of reference 6, whether or not reference 6 comes first in the row
+    jump_frame(7'b1000001);
+    words.push_back(pkt_superblock(50, 19));
+    words.push_back(pkt_final(6, 0, -64));
+    words.push_back(pkt_final(0, 48, 0));
+    words.push_back(pkt_superblock(50, 20));
+    words.push_back(pkt_final(0, 32, 16));
+    words.push_back(pkt_superblock(10, 45));
+    words.push_back(pkt_superblock(50, 21));
+    words.push_back(pkt_final(6, -48, 40));
+    words.push_back(pkt_final(0, 80, -24));
+    words.push_back(pkt_superblock(12, 45));
+    words.push_back(pkt_superblock(50, 22));
+    words.push_back(pkt_superblock(60, 30));
+    words.push_back(pkt_final(0, -8, 56));
+    words.push_back(pkt_final(6, 24, -40));
+    words.push_back(pkt_superblock(10, 45));
+    words.push_back(pkt_superblock(60, 31));
+    close_jump();
+    expect_built(50, 21, 0, 1, 1'b1);
+    expect_built(50, 21, 6, 1, 1'b0);
+    expect_built(50, 22, 0, 1, 1'b1);
+    expect_built(50, 22, 6, 1, 1'b1);
+    expect_built(60, 31, 0, 1, 1'b1);
+    expect_built(60, 31, 6, 1, 1'b1);
+
+    // a few more jumps over every reference
+    for (int round = 0; round < 4; round++) begin
+      jump_frame(7'b1111111);
+      for (int x = 30; x < 33; x++) begin
+        words.push_back(pkt_superblock(x, 8 + round));
+        for (int r = 0; r < REFS; r++) begin
+          if ((x + r + round) % 3 != 0) begin
+            words.push_back(pkt_final(r, 16 * r - 40 + x, 12 * round - 8 * r));
+          end
+        end
+      end
+      words.push_back(pkt_superblock(90 + round, 60 - round));
+      if (round % 2 == 1) begin
+        words.push_back(pkt_final(round, 64, 64));
+      end
+      for (int x = 30; x < 33; x++) begin
+        words.push_back(pkt_superblock(x, 9 + round));
+      end
+      close_jump();
+      for (int r = 0; r < REFS; r++) begin
+        expect_built(30, 9 + round, r, 1, (30 + r + round) % 3 != 0);
+        expect_built(30, 9 + round, r, 4, (31 + r + round) % 3 != 0);
+      end
+    end
+    policy = "random";
+  endtask
+
   // inputs that find the predictor idle, with its clock gate closed
 
   // the protected reference that fp_prot_* carry, and what they carry now (the reference only while valid)
@@ -1413,6 +1680,8 @@ module rwp_pred_tb;
       "flags": run_flags();
       "sweep": run_sweep();
       "repeat": run_repeat();
+      "duplicate": run_duplicate();
+      "rowjump": run_rowjump();
       "clamp": run_clamp();
       "victim": run_victim();
       "idle": run_idle();
