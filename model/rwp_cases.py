@@ -178,13 +178,35 @@ def scenario_edges():
     return [corner, bottom, unwritten, above_only, sweep]
 
 
+# windows for the short core resets, each on tiles that no earlier segment of the run names. the restart
+# before them fills 28 tiles and each of these a multiple of eight, so no short reset finds the request FIFO
+# pointers at 0
+RESTARTS = [(2, 8, 0, (0, 0)), (3, 14, 67, (8, 24)), (4, 20, 66, (-40, 40)), (5, 26, 67, (8, 24)),
+            (6, 32, 2, (56, -8)), (0, 38, 67, (8, 24)), (2, 44, 6, (40, 0)), (3, 50, 0, (-8, 32))]
+
+
+def restart(ref, sb_x, sb_y, vector):
+    """Frame start, one superblock that only leaves a final vector, then two with a collocated vector."""
+    words = [m.pkt_frame(1 << ref, [1] * m.REFS), m.pkt_superblock(sb_x - 1, sb_y), m.pkt_final_mv(ref, *vector)]
+    return words + repeat_superblock([ref], sb_x, sb_y, 2, {ref: vector})
+
+
 def scenario_core_reset():
     # the second window starts at a column with tx mod 4 = 3, so slice 2 holds its third column
-    return [warm_up([1], 1, 4), warm_up([1], 1, 10, {1: (16, 0)})]
+    segments = [warm_up([1], 1, 4), warm_up([1], 1, 10, {1: (16, 0)})]
+    segments.append(repeat_superblock([1], 1, 0, 4, {1: (512, 0)}))
+    segments.append(restart(0, 4, 67, (24, 8)))
+    segments.extend(restart(*window) for window in RESTARTS)
+    return segments
 
 
 def scenario_noc_reset():
-    return [warm_up([1], 1, 4), repeat_superblock([1], 1, 0, 4), repeat_superblock([1], 1, 0, 4, {1: (512, 0)})]
+    segments = [warm_up([1], 1, 4), repeat_superblock([1], 1, 0, 4),
+                repeat_superblock([1], 1, 0, 4, {1: (512, 0)})]
+    segments.append(repeat_superblock([1], 1, 0, 4, {1: (1024, 0)}))
+    segments.append(repeat_superblock([1], 1, 0, 2, {1: (1536, 0)}))
+    segments.append(repeat_superblock([1], 1, 0, 2, {1: (2048, 0)}))
+    return segments
 
 
 def scenario_config():
@@ -199,7 +221,7 @@ SCENARIOS = {
     "axi_order": (scenario_axi_order, ()),
     "invalidate": (scenario_invalidate, ()),
     "quota": (scenario_quota, ()),
-    "core_reset": (scenario_core_reset, (1,)),
+    "core_reset": (scenario_core_reset, (1, 3) + tuple(range(4, 4 + len(RESTARTS)))),
     "noc_reset": (scenario_noc_reset, ()),
     "pending_scores": (scenario_pending_scores, ()),
     "protect": (scenario_protect, ()),

@@ -12,14 +12,16 @@ module rwp_tb;
   logic noc_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic noc_rst_n = 1'b0;
+  bit noc_clock_stopped = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // a stopped noc_clk stays low and restarts in its old phase
   initial begin
-    forever #(noc_period_ns / 2.0) noc_clk = ~noc_clk;
+    forever #(noc_period_ns / 2.0) noc_clk = !noc_clk && !noc_clock_stopped;
   end
 
   // design ports
@@ -145,6 +147,7 @@ module rwp_tb;
   longint cycle = 0;
   int reset_edges = 0;
   longint noc_cycle = 0;
+  realtime noc_rise_time = 0;
   bit finished = 0;
   bit out_of_reset = 0;
   bit started = 0;
@@ -192,6 +195,7 @@ module rwp_tb;
 
   always @(posedge noc_clk) begin
     noc_cycle <= noc_cycle + 1;
+    noc_rise_time = $realtime;
   end
 
   task automatic core_cycles(input int count);
@@ -746,7 +750,15 @@ module rwp_tb;
   bit ar_waiting = 0;
   logic [39:0] ar_held_address;
   logic [3:0] ar_held_id;
-  int noc_reset_edges = 0;
+
+  // the AR waiting at the last reset of each domain
+  bit core_reset_ar_held = 0;
+  logic [39:0] core_reset_ar_address;
+  logic [3:0] core_reset_ar_id;
+  bit noc_reset_ar_held = 0;
+  logic [39:0] noc_reset_ar_address;
+  logic [3:0] noc_reset_ar_id;
+  int noc_reset_ar_edges = 0;
 
   function automatic int axi_pick();
     int ready [$];
@@ -803,6 +815,10 @@ module rwp_tb;
     end
     read.error_kind = 0;
     read.stale = 0;
+    if (core_reset_ar_held && axi_arid === core_reset_ar_id && axi_araddr === core_reset_ar_address) begin
+      read.stale = 1;
+      core_reset_ar_held = 0;
+    end
     if ($isunknown({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot})) begin
       fail($sformatf("AR with unknown bits: id %h address %h", axi_arid, axi_araddr));
     end
@@ -829,29 +845,67 @@ module rwp_tb;
       axi_errors_left--;
       read.error_kind = axi_errors_left % 2 == 0 ? 1 : 2;
     end
-    ar_count++;
     if (trace) begin
       $display("%t AR id %0d ref %0d level %0d tile (%0d, %0d)", $realtime, read.id, ref_index, level, tx, ty);
     end
-    ar_keys.push_back(read.key);
-    ar_cycles.push_back(cycle);
     last_ar_cycle = cycle;
     axi_reads.push_back(read);
+
+    // an AR presented before a core reset belongs to no fill of the core side
+    if (!read.stale) begin
+      ar_count++;
+      ar_keys.push_back(read.key);
+      ar_cycles.push_back(cycle);
+    end
+  endtask
+
+  function automatic bit core_reset_draining();
+    foreach (axi_reads[i]) begin
+      if (axi_reads[i].stale) begin
+        return 1;
+      end
+    end
+    return core_reset_ar_held;
+  endfunction
+
+  // every AR at an edge outside a noc reset, against the resets before it
+  task automatic check_ar_after_resets();
+    bit held = core_reset_ar_held && axi_arid === core_reset_ar_id && axi_araddr === core_reset_ar_address;
+    if (core_reset_draining() && !held) begin
+      fail($sformatf("AR id %0d address %h presented before the reads outstanding at the core reset had ended",
+                     axi_arid, axi_araddr));
+    end
+    if (noc_reset_ar_held) begin
+      if (axi_arid === noc_reset_ar_id && axi_araddr === noc_reset_ar_address) begin
+        fail($sformatf("AR id %0d address %h presented again after a noc reset", axi_arid, axi_araddr));
+      end
+      noc_reset_ar_held = 0;
+    end
+  endtask
+
+  // the interconnect port is reset with the noc side and forgets every read
+  task automatic axi_port_reset();
+    if (ar_waiting) begin
+      noc_reset_ar_held = 1;
+      noc_reset_ar_address = ar_held_address;
+      noc_reset_ar_id = ar_held_id;
+      noc_reset_ar_edges = 0;
+    end
+    dropped_count += axi_reads.size();
+    axi_reads.delete();
+    axi_streaming = -1;
+    axi_beat_pending = 0;
+    ar_waiting = 0;
+    core_reset_ar_held = 0;
   endtask
 
   always @(posedge noc_clk) begin
     if (!noc_rst_n) begin
-      noc_reset_edges++;
-      if (axi_arvalid === 1'b1 && noc_reset_edges > 2) begin
+      if (axi_arvalid === 1'b1 || (started && axi_arvalid !== 1'b0)) begin
         fail("axi_arvalid during noc reset");
       end
-      dropped_count += axi_reads.size();
-      axi_reads.delete();
-      axi_streaming = -1;
-      axi_beat_pending = 0;
-      ar_waiting = 0;
+      axi_port_reset();
     end else begin
-      noc_reset_edges = 0;
       if (out_of_reset && ($isunknown(axi_arvalid) || $isunknown(axi_rready))) begin
         fail("unknown axi_arvalid or axi_rready");
       end
@@ -859,6 +913,12 @@ module rwp_tb;
         fail("AR changed or withdrawn before it was accepted");
       end
       ar_waiting = 0;
+      if (axi_arvalid === 1'b1) begin
+        check_ar_after_resets();
+      end
+      if (noc_reset_ar_held && ++noc_reset_ar_edges > 64) begin
+        noc_reset_ar_held = 0;
+      end
       if (axi_arvalid === 1'b1 && axi_arready) begin
         axi_accept_ar();
       end else if (axi_arvalid === 1'b1) begin
@@ -958,10 +1018,8 @@ module rwp_tb;
     end
   endtask
 
-  // resets
-  task automatic core_reset(input int length);
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
+  // resets. the bench forgets its core state as core_rst_n falls
+  task automatic forget_core_state();
     out_of_reset = 0;
     reset_edges = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -976,6 +1034,9 @@ module rwp_tb;
     foreach (axi_reads[i]) begin
       axi_reads[i].stale = 1;
     end
+    core_reset_ar_held = axi_arvalid === 1'b1;
+    core_reset_ar_address = axi_araddr;
+    core_reset_ar_id = axi_arid;
     ar_count = 0;
     ok_count = 0;
     error_count = 0;
@@ -985,9 +1046,44 @@ module rwp_tb;
         region_alt[r][l] = -1;
       end
     end
+  endtask
+
+  task automatic core_reset(input int length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    forget_core_state();
     repeat (length) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+  endtask
+
+  // a core reset of width_ps that ends before any core edge sees it. it starts lead_ps before a core edge
+  // that follows a noc edge by offset_ps, give or take 4 ps
+  task automatic core_reset_pulse(input int width_ps, input int lead_ps, input int offset_ps);
+    longint last_ps = -1;
+    longint now_ps;
+    longint next_ps;
+    longint offset;
+    for (int n = 0; n < 2000; n++) begin
+      @(posedge core_clk);
+      now_ps = longint'($realtime * 1000.0);
+      if (last_ps >= 0) begin
+        next_ps = 2 * now_ps - last_ps;
+        offset = (next_ps - longint'(noc_rise_time * 1000.0)) % longint'(noc_period_ns * 1000.0);
+        if (offset >= offset_ps - 4 && offset <= offset_ps + 4) begin
+          $display("%t core reset of %0d ps from %0d ps before a core edge %0d ps after a noc edge", $realtime,
+                   width_ps, lead_ps, offset);
+          forget_core_state();
+          #(real'(next_ps - lead_ps - now_ps) / 1000.0);
+          core_rst_n = 1'b0;
+          #(real'(width_ps) / 1000.0);
+          core_rst_n = 1'b1;
+          return;
+        end
+      end
+      last_ps = now_ps;
+    end
+    fail($sformatf("no core edge %0d ps after a noc edge", offset_ps));
   endtask
 
   task automatic noc_reset(input int length);
@@ -1981,7 +2077,214 @@ module rwp_tb;
     check_counters(1);
   endtask
 
+  // each superblock allocates one tile of every footprint row, so from an empty directory every row is fetched
+  task automatic expect_rows_fetched(input int keys[$], input string what);
+    int per_slice [SLICES];
+    bit row_fetched [int];
+    int missing = 0;
+    foreach (keys[i]) begin
+      int row = keys[i] & ~(9'h1FF << 9);
+      row_fetched[row] = (row_fetched.exists(row) && row_fetched[row]) || tile_fetched(keys[i]);
+    end
+    foreach (row_fetched[row]) begin
+      if (!row_fetched[row]) begin
+        missing++;
+        $display("%t %s: no tile of ref %0d level %0d row %0d fetched", $realtime, what, key_ref(row), key_level(row),
+                 key_ty(row));
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%s: %0d of %0d footprint rows without a fetched tile", what, missing, row_fetched.size()));
+    end
+    probe_slices(keys, per_slice, 1, what);
+  endtask
+
+  // a core reset while the beats of the reads in flight are held back and requests are still crossing
+  task automatic core_reset_beats_held(input int segment, input int restart, input int generation);
+    int keys [$];
+    int mark = ar_keys.size();
+    longint start = cycle;
+    axi_hold = 1;
+    send_segment(segment);
+    while (ar_keys.size() < mark + 3 && cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    repeat (4) @(posedge noc_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    forget_core_state();
+    if (!core_reset_draining()) begin
+      fail("no read outstanding at the core reset");
+    end
+    $display("%t core reset with %0d reads outstanding and their beats held", $realtime, axi_reads.size());
+    core_cycles(12);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    core_cycles(4);
+    out_of_reset = 1;
+
+    // the new footprint waits for the old beats
+    program_bases(generation);
+    send_segment(restart);
+    core_cycles(300);
+    axi_hold = 0;
+    wait_quiet(300);
+    for (int r = 0; r < REFS; r++) begin
+      segment_keys(keys, restart, r);
+    end
+    expect_rows_fetched(keys, "footprint after the core reset with beats held");
+    check_counters(1);
+  endtask
+
+  // the block is quiet at the reset, and only the bases programmed after it may appear in an AR
+  task automatic short_core_reset(input int segment, input int generation, input int width_ps, input int lead_ps,
+                                  input int offset_ps);
+    int keys [$];
+    for (int r = 0; r < REFS; r++) begin
+      segment_keys(keys, segment, r);
+    end
+    foreach (keys[i]) begin
+      fetch_state.delete(keys[i]);
+    end
+    wait_quiet(100);
+    core_reset_pulse(width_ps, lead_ps, offset_ps);
+    region_known.delete();
+    allowed.delete();
+    core_cycles(6);
+    out_of_reset = 1;
+
+    program_bases(generation);
+    send_segment(segment);
+    wait_quiet(300);
+    $display("%t %0d ARs after the core reset", $realtime, ar_count);
+    expect_rows_fetched(keys, $sformatf("segment %0d after a core reset of %0d ps", segment, width_ps));
+    check_counters(1);
+  endtask
+
+  // waits until an AR has been presented at an edge without being accepted, at least four edges from now
+  task automatic wait_ar_waiting();
+    longint start = noc_cycle;
+    repeat (4) @(negedge noc_clk);
+    while (!ar_waiting && noc_cycle - start < 4000) begin
+      @(negedge noc_clk);
+    end
+    if (!ar_waiting) begin
+      fail("no AR presented with axi_arready low");
+    end
+  endtask
+
+  // noc resets while an AR waits for axi_arready: from between two edges, shorter than a period, and with
+  // noc_clk stopped
+  task automatic noc_resets_ar_waiting(input int segment);
+    logic [31:0] errors_before;
+    logic [31:0] data;
+    longint done_cycle;
+    invalidate(7'h7F, done_cycle);
+    cfg_read(REG_FILL_ERRORS, errors_before);
+    axi_arready_percent = 0;
+    send_segment(segment);
+
+    wait_ar_waiting();
+    @(posedge noc_clk);
+    #0.3 noc_rst_n = 1'b0;
+    repeat (3) @(posedge noc_clk);
+    #0.3 noc_rst_n = 1'b1;
+
+    wait_ar_waiting();
+    @(posedge noc_clk);
+    #0.1 noc_rst_n = 1'b0;
+    #0.35 noc_rst_n = 1'b1;
+
+    wait_ar_waiting();
+    @(negedge noc_clk);
+    #0.05 noc_rst_n = 1'b0;
+    #0.35 noc_rst_n = 1'b1;
+
+    // the clock stops low, so that no edge clears axi_arvalid
+    wait_ar_waiting();
+    @(negedge noc_clk);
+    noc_clock_stopped = 1;
+    #0.7 noc_rst_n = 1'b0;
+    for (int n = 0; n < 16; n++) begin
+      #0.25;
+      if (axi_arvalid !== 1'b0) begin
+        fail("axi_arvalid during noc reset with noc_clk stopped");
+        break;
+      end
+    end
+    noc_clock_stopped = 0;
+    repeat (3) @(posedge noc_clk);
+    @(negedge noc_clk);
+    noc_rst_n = 1'b1;
+
+    axi_arready_percent = 100;
+    wait_quiet(300);
+    cfg_read(REG_STATUS, data);
+    if (!data[STICKY_NOC_RESET]) begin
+      fail($sformatf("STATUS %h lacks NOC_RESET after noc resets with an AR waiting", data));
+    end
+    cfg_read(REG_FILL_ERRORS, data);
+    if (data < errors_before + 4) begin
+      fail($sformatf("FILL_ERRORS rose from %0d to %0d over four noc resets with an AR waiting", errors_before,
+                     data));
+    end
+    cfg_write(REG_STATUS, 32'h8);
+  endtask
+
+  // noc resets of one and two noc periods with core_clk at 5 ns, so that no core edge sees them. a long noc
+  // reset first puts both request FIFO pointers at 0. the noc side leaves a short reset before the core side
+  // has cleared its write pointer, and from any other pointer it would pop stale requests
+  task automatic short_noc_resets(input int first_segment);
+    int keys [$];
+    int per_slice [SLICES];
+    int mark;
+    longint done_cycle;
+    logic [31:0] data;
+    for (int length = 1; length <= 2; length++) begin
+      int segment = first_segment + length - 1;
+      invalidate(7'h7F, done_cycle);
+      noc_reset(16);
+      wait_quiet(100);
+      cfg_write(REG_STATUS, 32'h8);
+      cfg_read(REG_STATUS, data);
+      if (data[STICKY_NOC_RESET]) begin
+        fail($sformatf("STATUS %h keeps NOC_RESET after a write of 1", data));
+      end
+
+      core_period_ns = 5.0;
+      core_cycles(4);
+      @(posedge core_clk);
+      @(negedge noc_clk);
+      noc_rst_n = 1'b0;
+      repeat (length) @(negedge noc_clk);
+      noc_rst_n = 1'b1;
+      core_cycles(20);
+      cfg_read(REG_STATUS, data);
+      if (!data[STICKY_NOC_RESET]) begin
+        fail($sformatf("STATUS %h lacks NOC_RESET after a noc reset of %0d ns", data, length));
+      end
+      cfg_write(REG_STATUS, 32'h8);
+
+      // the invalidation emptied the directory, so a tile of the footprint hits only if it is fetched again
+      keys.delete();
+      segment_keys(keys, segment, 1);
+      foreach (keys[i]) begin
+        fetch_state.delete(keys[i]);
+      end
+      mark = ar_keys.size();
+      send_segment(segment);
+      wait_quiet(100);
+      if (ar_keys.size() == mark) begin
+        fail($sformatf("no fill after a noc reset of %0d ns", length));
+      end
+      probe_slices(keys, per_slice, 1, $sformatf("after a noc reset of %0d ns", length));
+      core_period_ns = 0.8333;
+      core_cycles(4);
+    end
+  endtask
+
   task automatic run_core_reset();
+    int offsets [8] = '{70, 95, 120, 140, 158, 75, 110, 158};
     int keys [$];
     int per_slice [SLICES];
     int mark;
@@ -2035,6 +2338,13 @@ module rwp_tb;
     segment_keys(keys, 1, 1);
     expect_fetched(keys, "footprint after the core reset");
     check_counters(1, 0);
+
+    core_reset_beats_held(2, 3, 1);
+
+    // resets of 30 ps and 120 ps between the edges of both clocks, at several phases
+    foreach (offsets[n]) begin
+      short_core_reset(4 + n, 2 + n, n < 5 ? 30 : 120, n < 5 ? 60 : 145, offsets[n]);
+    end
   endtask
 
   task automatic run_noc_reset();
@@ -2112,6 +2422,9 @@ module rwp_tb;
     cfg_write(REG_STATUS, 32'h8);
     sticky_must_set = '0;
     test_mode = 1'b0;
+
+    noc_resets_ar_waiting(3);
+    short_noc_resets(4);
     check_counters(0, 0);
   endtask
 
@@ -2146,6 +2459,13 @@ module rwp_tb;
     endcase
     wait_quiet(50);
     finish_run();
+  end
+
+  // a noc reset between two edges. declared last, so that the random sequence of every other process is kept
+  always @(negedge noc_rst_n) begin
+    axi_port_reset();
+    axi_rvalid <= 1'b0;
+    axi_arready <= 1'b0;
   end
 
 endmodule
