@@ -246,6 +246,7 @@ module rwp_top
   logic [ROB_SLOTS-1:0]                slot_failed;
   logic [ROB_SLOTS-1:0]                release_toggle;
   logic                                noc_idle;
+  logic                                noc_reset_done;
   logic                                offer_valid;
   logic [3:0]                          offer_slot;
   logic [1:0]                          offer_slice;
@@ -729,6 +730,7 @@ module rwp_top
     .release_toggle(release_toggle),
     .noc_rst_n(noc_rst_sync_n),
     .noc_idle(noc_idle),
+    .noc_reset_done(noc_reset_done),
     .offer_valid(offer_valid),
     .offer_slot(offer_slot),
     .offer_slice(offer_slice),
@@ -787,6 +789,7 @@ module rwp_top
     .slot_failed(slot_failed),
     .release_toggle(release_toggle),
     .idle(noc_idle),
+    .noc_reset_done(noc_reset_done),
     .axi_arvalid(axi_arvalid),
     .axi_arready(axi_arready),
     .axi_arid(axi_arid),

@@ -27,6 +27,7 @@ module rwp_top_fill
   output logic [ROB_SLOTS-1:0]                 release_toggle,
   input  logic                                 noc_rst_n,
   input  logic                                 noc_idle,
+  output logic                                 noc_reset_done,
 
   output logic                                 offer_valid,
   output logic [3:0]                           offer_slot,
@@ -212,6 +213,19 @@ module rwp_top_fill
       noc_alive_last <= 1'b0;
     end else begin
       noc_alive_last <= noc_alive;
+    end
+  end
+
+  // set once the core side has cleared its half of the request fifo after a noc reset. the noc side
+  // pops nothing until it sees the flag, which the noc reset clears at once, so that it never takes
+  // an entry written before the reset however short the reset or slow the core clock. noc_alive_last
+  // is low from the edge after the one that first sees noc_lost, by which the gated clock has
+  // cleared the write pointer
+  always_ff @(posedge free_clk or negedge noc_rst_n) begin
+    if (!noc_rst_n) begin
+      noc_reset_done <= 1'b0;
+    end else begin
+      noc_reset_done <= noc_reset_done | !noc_alive_last;
     end
   end
 

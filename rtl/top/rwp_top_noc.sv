@@ -15,6 +15,7 @@ module rwp_top_noc
   output logic [ROB_SLOTS-1:0]                 slot_failed,
   input  logic [ROB_SLOTS-1:0]                 release_toggle,
   output logic                                 idle,
+  input  logic                                 noc_reset_done,
 
   output logic                                 axi_arvalid,
   input  logic                                 axi_arready,
@@ -40,6 +41,8 @@ module rwp_top_noc
   localparam int PTR_W = $clog2(REQUEST_DEPTH);
 
   logic                   core_alive;
+  logic                   reset_done_sync;
+  logic                   fifo_open;
   logic                   core_reset_clear_n;
   logic [PTR_W:0]         write_gray_sync;
   logic [ROB_SLOTS-1:0]   release_sync;
@@ -95,12 +98,29 @@ module rwp_top_noc
     .q(release_sync)
   );
 
+  rwp_sync #(.WIDTH(1)) u_reset_done_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(noc_reset_done),
+    .q(reset_done_sync)
+  );
+
+  // the write pointer that the core side cleared crosses beside the flag, so one more stage lets
+  // it settle before the first pop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_open <= 1'b0;
+    end else begin
+      fifo_open <= reset_done_sync;
+    end
+  end
+
   // request fifo read side
   assign {head_slot, head_address} = request_storage[read_bin[PTR_W-1:0]*36 +: 36];
 
   // an id is reused only after its last read has ended and the core side has released it
   assign slot_clear = !outstanding[head_slot] && (done_toggle[head_slot] == release_sync[head_slot]);
-  assign load = (request_read_gray != write_gray_sync) && slot_clear && !axi_arvalid;
+  assign load = fifo_open && (request_read_gray != write_gray_sync) && slot_clear && !axi_arvalid;
   assign pop = core_alive && load;
 
   always_ff @(posedge clk) begin
