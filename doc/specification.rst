@@ -843,9 +843,11 @@ the scan outputs of every level to 0, and the layout flow builds the chains.
 It swaps the flops for scan flops after the floorplan, and after global
 placement it stitches each chain through one vertical stripe of the level, up
 and back down, so that both ends lie at the pin edge. Each scan output is
-driven by a BUFx4_ASAP7_75t_R. The synchronizers (rwp_sync and
-rwp_reset_sync), whose flops have an asynchronous reset, stay off the chains,
-and the spare flops are on them.
+driven by a BUFx4_ASAP7_75t_R. Flops with an asynchronous reset stay off the
+chains, because no scan flop has one. These are the synchronizers (rwp_sync
+and rwp_reset_sync) and three flops of the top's reset crossings
+(axi_arvalid, the noc side's idle flag and the core side's noc-reset catch
+register). The spare flops are on the chains.
 
 .. list-table::
    :header-rows: 1
