@@ -206,6 +206,10 @@ def scenario_noc_reset():
     segments.append(repeat_superblock([1], 1, 0, 4, {1: (1024, 0)}))
     segments.append(repeat_superblock([1], 1, 0, 2, {1: (1536, 0)}))
     segments.append(repeat_superblock([1], 1, 0, 2, {1: (2048, 0)}))
+    # one superblock after a frame start, so the collocated vector is the only candidate, on windows clipped
+    # at the top of the frame. each fills fewer tiles than the reorder slots
+    for mv_y in (-32, -16, -48):
+        segments.append([m.pkt_frame(1 << 1, [1] * m.REFS), m.pkt_coloc_mv(1, 1, 0, mv_y), m.pkt_superblock(1, 0)])
     return segments
 
 

@@ -759,6 +759,10 @@ module rwp_tb;
   logic [39:0] noc_reset_ar_address;
   logic [3:0] noc_reset_ar_id;
   int noc_reset_ar_edges = 0;
+  int noc_reset_ar_mark = 0;
+
+  // depth of the top's request FIFO, whose pointers count modulo twice this
+  localparam int REQUEST_DEPTH = 4;
 
   function automatic int axi_pick();
     int ready [$];
@@ -2281,55 +2285,221 @@ module rwp_tb;
     cfg_write(REG_STATUS, 32'h8);
   endtask
 
-  // noc resets of one and two noc periods with core_clk at 5 ns, so that no core edge sees them. a long noc
-  // reset first puts both request FIFO pointers at 0. the noc side leaves a short reset before the core side
-  // has cleared its write pointer, and from any other pointer it would pop stale requests
-  task automatic short_noc_resets(input int first_segment);
+  // a fresh footprint of ref 1 from an empty directory, with every AR accepted and its beats held. the request FIFO
+  // is then empty, and both of its pointers stand at the fills issued since the last noc reset
+  task automatic hold_fills(input int segment);
     int keys [$];
-    int per_slice [SLICES];
+    int mark = ar_keys.size();
+    longint done_cycle;
+    longint start;
+    invalidate(7'h7F, done_cycle);
+    segment_keys(keys, segment, 1);
+    foreach (keys[i]) begin
+      fetch_state.delete(keys[i]);
+    end
+    axi_hold = 1;
+    send_segment(segment);
+    wait_stream_sent();
+    start = cycle;
+    while ((ar_keys.size() == mark || cycle - last_ar_cycle < 40 || ar_waiting) && cycle - start < 3000) begin
+      @(posedge core_clk);
+    end
+    if (ar_keys.size() == mark) begin
+      fail($sformatf("segment %0d issued no fill", segment));
+    end else if (ar_keys.size() - mark >= ROB_SLOTS) begin
+      fail($sformatf("segment %0d issued %0d fills, so more may wait for a reorder slot", segment,
+                     ar_keys.size() - mark));
+    end
+    $display("%t %0d fills held, request FIFO pointers at %0d", $realtime, ar_keys.size() - mark,
+             (ar_keys.size() - noc_reset_ar_mark) % (2 * REQUEST_DEPTH));
+    if ((ar_keys.size() - noc_reset_ar_mark) % (2 * REQUEST_DEPTH) == 0) begin
+      fail($sformatf("request FIFO pointers at 0 after %0d fills since the last noc reset",
+                     ar_keys.size() - noc_reset_ar_mark));
+    end
+  endtask
+
+  function automatic longint edge_distance(longint time_ps, longint edge_ps, longint half_ps);
+    longint offset = (time_ps - edge_ps) % half_ps;
+    if (offset < 0) begin
+      offset += half_ps;
+    end
+    return offset < half_ps - offset ? offset : half_ps - offset;
+  endfunction
+
+  // a noc reset of width_ps from noc_offset_ps after a noc edge and core_offset_ps after a core edge, give or take
+  // 3 ps, with the held beats released lead noc cycles before it. the two clocks take up to 417 noc cycles to
+  // return to a phase, so the reset is placed 100 to 520 noc cycles ahead, by when every held read is due. both
+  // ends of the reset keep 8 ps from every clock edge, because a gate-level run without delays would race there
+  task automatic noc_reset_between_edges(input int width_ps, input int noc_offset_ps, input int core_offset_ps,
+                                         input int lead);
+    longint core_ps;
+    longint core_half_ps;
+    longint noc_ps;
+    longint noc_half_ps;
+    longint start_ps = -1;
+    int edges;
+    @(posedge core_clk);
+    core_ps = longint'($realtime * 1000.0);
+    @(posedge core_clk);
+    core_half_ps = (longint'($realtime * 1000.0) - core_ps) / 2;
+    core_ps = longint'($realtime * 1000.0);
+    @(posedge noc_clk);
+    noc_ps = longint'($realtime * 1000.0);
+    @(posedge noc_clk);
+    noc_half_ps = (longint'($realtime * 1000.0) - noc_ps) / 2;
+    noc_ps = longint'($realtime * 1000.0);
+
+    for (int n = lead + 100; n < lead + 520; n++) begin
+      longint candidate = noc_ps + 2 * noc_half_ps * n + noc_offset_ps;
+      longint error = (candidate - core_ps - core_offset_ps) % (2 * core_half_ps);
+      if (error < 0) begin
+        error += 2 * core_half_ps;
+      end
+      if ((error <= 3 || error >= 2 * core_half_ps - 3) &&
+          edge_distance(candidate, noc_ps, noc_half_ps) >= 8 && edge_distance(candidate, core_ps, core_half_ps) >= 8 &&
+          edge_distance(candidate + width_ps, noc_ps, noc_half_ps) >= 8 &&
+          edge_distance(candidate + width_ps, core_ps, core_half_ps) >= 8) begin
+        start_ps = candidate;
+        edges = n;
+        break;
+      end
+    end
+    if (start_ps < 0) begin
+      fail($sformatf("no place for a noc reset of %0d ps at %0d ps after a noc edge and %0d ps after a core edge",
+                     width_ps, noc_offset_ps, core_offset_ps));
+      return;
+    end
+
+    repeat (edges - lead) @(posedge noc_clk);
+    axi_hold = 0;
+    #(real'(start_ps) / 1000.0 - $realtime);
+    $display("%t noc reset of %0d ps from %0d ps after a noc edge and %0d ps after a core edge, %0d reads outstanding",
+             $realtime, width_ps, noc_offset_ps, (start_ps - core_ps) % (2 * core_half_ps), axi_reads.size());
+    noc_rst_n = 1'b0;
+    #(real'(width_ps) / 1000.0);
+    noc_rst_n = 1'b1;
+  endtask
+
+  task automatic read_fill_counts(output logic [31:0] counts [3]);
+    cfg_read(REG_FILLS_ISSUED, counts[0]);
+    cfg_read(REG_FILLS_DONE, counts[1]);
+    cfg_read(REG_FILL_ERRORS, counts[2]);
+  endtask
+
+  // after a noc reset during hold_fills. the frames of the old bases are forgotten at once, so that an AR for a
+  // request written before the reset fails, and then a fresh footprint is fetched under new bases and read back.
+  // every fill since hold_fills was either installed or retired, so the counters add up
+  task automatic recover_from_noc_reset(input int segment, input int generation, input int ars_before,
+                                        input logic [31:0] counts_before [3], input string what);
+    int keys [$];
+    int ars_at_reset = ar_keys.size();
     int mark;
     longint done_cycle;
     logic [31:0] data;
-    for (int length = 1; length <= 2; length++) begin
-      int segment = first_segment + length - 1;
-      invalidate(7'h7F, done_cycle);
-      noc_reset(16);
-      wait_quiet(100);
-      cfg_write(REG_STATUS, 32'h8);
-      cfg_read(REG_STATUS, data);
-      if (data[STICKY_NOC_RESET]) begin
-        fail($sformatf("STATUS %h keeps NOC_RESET after a write of 1", data));
+    logic [31:0] counts [3];
+    for (int r = 0; r < REFS; r++) begin
+      for (int l = 0; l < 2; l++) begin
+        region_known.delete(region_index(generation - 1, r, l));
       end
+    end
+    axi_hold = 0;
+    wait_quiet(100);
+    if (ar_keys.size() != ars_at_reset) begin
+      fail($sformatf("%s: %0d ARs after the reset with no new footprint", what, ar_keys.size() - ars_at_reset));
+    end
+    cfg_read(REG_STATUS, data);
+    if (!data[STICKY_NOC_RESET]) begin
+      fail($sformatf("%s: STATUS %h lacks NOC_RESET", what, data));
+    end
+    cfg_write(REG_STATUS, 32'h8);
+
+    program_bases(generation);
+    invalidate(7'h7F, done_cycle);
+    segment_keys(keys, segment, 1);
+    foreach (keys[i]) begin
+      fetch_state.delete(keys[i]);
+    end
+    mark = ar_keys.size();
+    send_segment(segment);
+    wait_quiet(100);
+    if (ar_keys.size() == mark) begin
+      fail($sformatf("%s: no fill after the reset", what));
+    end
+    expect_rows_fetched(keys, what);
+
+    read_fill_counts(counts);
+    for (int i = 0; i < 3; i++) begin
+      counts[i] -= counts_before[i];
+    end
+    if (counts[0] != 32'(ar_keys.size() - ars_before)) begin
+      fail($sformatf("%s: FILLS_ISSUED rose by %0d over %0d ARs", what, counts[0], ar_keys.size() - ars_before));
+    end
+    if (counts[2] == 0) begin
+      fail($sformatf("%s: no fill retired by the reset", what));
+    end
+    if (counts[1] + counts[2] != counts[0]) begin
+      fail($sformatf("%s: %0d fills issued, %0d done and %0d retired", what, counts[0], counts[1], counts[2]));
+    end
+  endtask
+
+  // noc resets of one and two noc periods with core_clk at 5 ns, so that the noc side leaves the reset long
+  // before the core side has cleared its write pointer. each comes while fills are crossing
+  task automatic short_noc_resets(input int segment, input int generation);
+    logic [31:0] counts [3];
+    int ars_before;
+    for (int length = 1; length <= 2; length++) begin
+      program_bases(generation + length - 1);
+      read_fill_counts(counts);
+      ars_before = ar_keys.size();
+      hold_fills(segment);
+
+      // the held reads fall due before core_clk slows down
+      core_cycles(150);
 
       core_period_ns = 5.0;
       core_cycles(4);
+      axi_hold = 0;
+      core_cycles(2);
       @(posedge core_clk);
       @(negedge noc_clk);
       noc_rst_n = 1'b0;
       repeat (length) @(negedge noc_clk);
       noc_rst_n = 1'b1;
-      core_cycles(20);
-      cfg_read(REG_STATUS, data);
-      if (!data[STICKY_NOC_RESET]) begin
-        fail($sformatf("STATUS %h lacks NOC_RESET after a noc reset of %0d ns", data, length));
-      end
-      cfg_write(REG_STATUS, 32'h8);
-
-      // the invalidation emptied the directory, so a tile of the footprint hits only if it is fetched again
-      keys.delete();
-      segment_keys(keys, segment, 1);
-      foreach (keys[i]) begin
-        fetch_state.delete(keys[i]);
-      end
-      mark = ar_keys.size();
-      send_segment(segment);
-      wait_quiet(100);
-      if (ar_keys.size() == mark) begin
-        fail($sformatf("no fill after a noc reset of %0d ns", length));
-      end
-      probe_slices(keys, per_slice, 1, $sformatf("after a noc reset of %0d ns", length));
+      recover_from_noc_reset(segment, generation + length, ars_before, counts,
+                             $sformatf("noc reset of %0d ns with core_clk at 5 ns", length));
       core_period_ns = 0.8333;
       core_cycles(4);
+    end
+  endtask
+
+  // noc resets of about 100 ps, 350 ps and 1 ns at the rated clocks, at eight phases, each while fills are crossing.
+  // the noc side leaves a reset earliest against the core side when it starts just after a core edge and ends
+  // late in a noc period, so the last three phases lie there. their beats also run longer first, so that more
+  // slots have been released twice and an old request would pass the release check of the noc side.
+  // segments 6, 7 and 8 fill 7, 9 and 6 tiles, and in this order the request FIFO pointers stand at 2, 4, 5, 6
+  // and 7 at the resets
+  task automatic noc_reset_sweep(input int generation);
+    int widths [3] = '{100, 350, 1000};
+    int noc_offsets [8] = '{20, 130, 240, 350, 460, 580, 640, 800};
+    int core_offsets [8] = '{430, 640, 230, 520, 330, 20, 20, 20};
+    int leads [8] = '{12, 20, 28, 36, 43, 43, 43, 43};
+    int segments [8] = '{7, 7, 8, 8, 6, 6, 8, 8};
+    logic [31:0] counts [3];
+    int ars_before;
+    program_bases(generation);
+    foreach (widths[w]) begin
+      for (int phase = 0; phase < 8; phase++) begin
+        int segment = segments[phase];
+        int noc_offset = noc_offsets[phase];
+        int core_offset = core_offsets[phase];
+        read_fill_counts(counts);
+        ars_before = ar_keys.size();
+        hold_fills(segment);
+        noc_reset_between_edges(widths[w], noc_offset, core_offset, leads[phase]);
+        generation++;
+        recover_from_noc_reset(segment, generation, ars_before, counts,
+                               $sformatf("noc reset of %0d ps at phase %0d", widths[w], phase));
+      end
     end
   endtask
 
@@ -2474,7 +2644,12 @@ module rwp_tb;
     test_mode = 1'b0;
 
     noc_resets_ar_waiting(3);
-    short_noc_resets(4);
+
+    // every read is due by the time its beats are released
+    axi_latency_ns = 80;
+    axi_latency_spread_ns = 40;
+    short_noc_resets(8, 1);
+    noc_reset_sweep(3);
     check_counters(0, 0);
   endtask
 
@@ -2515,6 +2690,7 @@ module rwp_tb;
   // a noc reset between two edges. declared last, so that the random sequence of every other process is kept
   always @(negedge noc_rst_n) begin
     axi_port_reset();
+    noc_reset_ar_mark = ar_keys.size();
     axi_rvalid <= 1'b0;
     axi_arready <= 1'b0;
   end
