@@ -42,6 +42,7 @@ module rwp_top_noc
 
   logic                   core_alive;
   logic                   reset_done_sync;
+  logic                   fifo_opening;
   logic                   fifo_open;
   logic                   core_reset_clear_n;
   logic [PTR_W:0]         write_gray_sync;
@@ -105,13 +106,15 @@ module rwp_top_noc
     .q(reset_done_sync)
   );
 
-  // the write pointer that the core side cleared crosses beside the flag, so one more stage lets
-  // it settle before the first pop
+  // the write pointer that the core side cleared crosses beside the flag and may land an edge
+  // after it, so two more stages let it settle before the first pop
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fifo_opening <= 1'b0;
       fifo_open <= 1'b0;
     end else begin
-      fifo_open <= reset_done_sync;
+      fifo_opening <= reset_done_sync;
+      fifo_open <= fifo_opening;
     end
   end
 
