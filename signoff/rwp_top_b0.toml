@@ -82,8 +82,37 @@ reason = "scan_en is low in the functional mode, so the partitions' scan inputs 
 # resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2", "u_noc_reset.stage2"]
-reason = "each domain's synchronized reset reaches the other domain through the AO22x1 bypass cell, which passes the synchronizer's last stage while test_mode is low, and a two-flop rwp_sync there"
+from = ["u_core_reset.stage2"]
+reason = "the core side's synchronized reset reaches the noc side through the AO22x1 bypass cell, which passes the synchronizer's last stage while test_mode is low, and the two-flop rwp_sync u_noc.u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+to = ["u_noc.u_core_reset_sync.stage1", "u_noc.u_core_reset_sync.stage2"]
+reason = "a core reset also clears u_noc.u_core_reset_sync at once, so that the noc side stops popping requests at once and cannot miss a core reset shorter than a noc period; the release is synchronized by the chain's two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2"]
+to = ["u_noc.idle"]
+reason = "a core reset clears the noc side's idle flag at once, so that the core side, leaving its reset, never takes a flag from before it; the flag crosses back through u_fill.u_noc_idle_sync, and its asynchronous clear falls while the core side's synchronizer is itself held in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_noc_reset.stage2"]
+to = ["u_fill.noc_reset_catch"]
+reason = "a noc reset clears the catch register at once, ahead of the two-flop rwp_sync u_fill.u_noc_reset_sync, so that a noc reset of any width reaches the core side"
+
+[[crossing]]
+scheme = "other"
+from = ["u_noc_reset.stage2"]
+to = ["u_fill.noc_reset_done"]
+reason = "a noc reset clears the core side's fifo-cleared flag at once; the flag rises again on core_clk only after the core side has cleared its write pointer, and crosses back through u_noc.u_reset_done_sync and two more registers before the noc side pops; the noc testbench run's short-pulse sweep checks the ordering"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill.noc_reset_done"]
+reason = "the core side's fifo-cleared flag crosses to the noc side through the two-flop rwp_sync u_noc.u_reset_done_sync"
 
 [[crossing]]
 scheme = "reset"
