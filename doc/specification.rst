@@ -669,7 +669,12 @@ the noc side's synchronizer of the core reset asynchronously. A noc reset
 asynchronously clears a register on the free core clock, which feeds the core
 side's two-flop synchronizer. A reset of either domain clears both halves of
 the request FIFO and all slot flags, each half through a synchronizer in its
-own domain. No port accepts a transfer while the logic behind it is in reset.
+own domain. After a noc reset the noc side pops no request until the core
+side has cleared its write pointer. The core side then raises a flag, which
+the noc reset clears asynchronously, and the noc side waits for it through
+rwp_sync and two more registers, so it never takes an entry written before
+the reset, whatever the reset's width and the clocks' ratio. No port accepts
+a transfer while the logic behind it is in reset.
 
 A core reset alone clears the core registers of all levels. All entries
 become INVALID, the read credits, queues, slot table, fill-request queue and
@@ -845,9 +850,9 @@ placement it stitches each chain through one vertical stripe of the level, up
 and back down, so that both ends lie at the pin edge. Each scan output is
 driven by a BUFx4_ASAP7_75t_R. Flops with an asynchronous reset stay off the
 chains, because no scan flop has one. These are the synchronizers (rwp_sync
-and rwp_reset_sync) and three flops of the top's reset crossings
-(axi_arvalid, the noc side's idle flag and the core side's noc-reset catch
-register). The spare flops are on the chains.
+and rwp_reset_sync) and four flops of the top's reset crossings
+(axi_arvalid, the noc side's idle flag, and the core side's noc-reset catch
+register and FIFO-cleared flag). The spare flops are on the chains.
 
 .. list-table::
    :header-rows: 1

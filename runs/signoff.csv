@@ -1,17 +1,17 @@
 name,figure,value
-rwp_pred,bench_cycles,34806
-rwp_pred,cell_area_um2,3728.32
-rwp_pred,core_area_um2,7555.94
-rwp_pred,die_area_um2,8325.76
+rwp_pred,bench_cycles,25276
+rwp_pred,cell_area_um2,3822.04
+rwp_pred,core_area_um2,7651.58
+rwp_pred,die_area_um2,8426.07
 rwp_pred,excepted_endpoints,12
 rwp_pred,exceptions,4
-rwp_pred,hold_slack_ns,0.005736
+rwp_pred,hold_slack_ns,0.006022
 rwp_pred,period_ns,0.8333
-rwp_pred,power_mw,23.5042
-rwp_pred,setup_slack_ns,0.024998
-rwp_pred,synth_cells,20167
-rwp_pred,timed_endpoints,20444
-rwp_pred,wire_length_um,121514
+rwp_pred,power_mw,23.7048
+rwp_pred,setup_slack_ns,0.022438
+rwp_pred,synth_cells,20852
+rwp_pred,timed_endpoints,20548
+rwp_pred,wire_length_um,124666
 rwp_pred_b0,bench_cycles,24423
 rwp_pred_b0,cell_area_um2,3728.32
 rwp_pred_b0,core_area_um2,7555.94
