@@ -9,7 +9,9 @@ the revised plan. R15 to R19 are faults that the message and pipeline models
 found in the protocol, and R20 to R22 faults that the first layout passes
 found in the floorplan and the timing plan. R23 to R25 are gaps in what
 release 1.0 delivered, found by reading its hand-off as an integrator does.
-Each fault below was fixed, and
+R26 to R31 are faults found afterwards by driving the block at its ports, and
+by the bench runs written for them. R31 is not fixed: the read goal is listed
+as open. Each other fault below was fixed, and
 *Gumala-RWP specification* states the result. Bench runs are named as in its
 Verification section, ``make model`` runs the message and pipeline models,
 and physical items are covered by the flow's runs. The counterexamples of the
@@ -314,3 +316,63 @@ yet run them as directed tests.
      - The streams write no time stamps.
      - two streams of one database, and the hand-off manifests of two
        builds from clean checkouts, in run record *Release 1.0.1*
+   * - R26
+     - A footprint row that repeats a tile which four or more later
+       allocations separate from it, as with two vectors of one reference
+       about 64 pixels apart vertically. The row saw in the presence bits only
+       allocations granted before it entered, and its own grant came eight
+       cycles later, while the duplicate filter kept four allocations. The
+       tile was allocated twice, and a read that matched both entries hit
+       with another tile's pixels.
+     - high
+     - The duplicate filter keeps the last eight allocations, which cover
+       every grant that no presence bit shows yet.
+     - the predictor bench's duplicate run and its rule that no tile is
+       allocated again within 16 cycles
+   * - R27
+     - A superblock of another row between two superblocks of one column, as
+       at the first row of a lower AV1 tile. One parity bit per column, and
+       flags cleared at every row change other than to the next row, lost
+       the above and above-right candidates of the next row.
+     - medium
+     - The row that a column's flags belong to is stored beside its vectors,
+       and the flags are used only when that row is sb_y - 1.
+     - the predictor bench's rowjump run and the raster run's detours
+   * - R28
+     - A noc reset that falls between two noc_clk edges while an AR is
+       presented. axi_arvalid had a synchronous clear, so it stayed high at
+       the first edge of the reset, and after a pulse shorter than a noc
+       period it was presented again and then fell without a handshake.
+     - medium
+     - axi_arvalid is cleared asynchronously by the noc reset.
+     - the noc_reset run's bench checks at every noc edge with noc_rst_n
+       low, with noc_clk stopped, and of the AXI rule outside reset
+   * - R29
+     - A core reset while reads are in flight, or one shorter than a noc
+       period, and a noc reset shorter than a core period. The noc side
+       sampled the core reset as data and went on popping requests for two
+       noc edges, or missed it, and the core side missed a short noc reset.
+     - high
+     - A core reset clears the noc side's synchronizer asynchronously. A noc
+       reset clears a catch register ahead of the core side's synchronizer.
+     - the core_reset run's held-beat case and its sweep of short pulses, and
+       the noc_reset run's resets at a 5 ns core clock
+   * - R30
+     - A noc reset of 100 ps to 2 ns while fills cross, with the request FIFO
+       pointers away from 0. The noc side left its reset before the core side
+       had cleared its write pointer, took old entries as new and issued ARs
+       for them, which hung the fill path or returned wrong pixels.
+     - high
+     - The noc side pops nothing after a noc reset until it has seen the core
+       side's FIFO-cleared flag, which the noc reset clears asynchronously.
+     - the noc_reset run's sweep of short pulses at the rated clocks and at a
+       5 ns core clock
+   * - R31
+     - The workload run measured one fixed read seed and met the read goal by
+       3 rows. At other seeds of the same workload the read figure fell to
+       3,872 rows per 1,000 cycles.
+     - medium
+     - Not fixed. The workload run measures eight seeds and reports the
+       worst, and the read goal is listed as open in the sign-off's pending
+       list with its cause.
+     - the workload run, run record *Throughput over several read seeds*
