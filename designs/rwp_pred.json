@@ -36,8 +36,7 @@
       "+test=clamp +seed=1",
       "+test=victim +seed=1",
       "+test=idle +seed=1",
-      "+test=duplicate +seed=1",
-      "+test=rowjump +seed=1"
+      "+test=duplicate +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

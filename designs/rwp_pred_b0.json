@@ -38,8 +38,7 @@
       "+test=margin +seed=1",
       "+test=fine_pass +seed=1",
       "+test=idle +seed=1",
-      "+test=duplicate +seed=1",
-      "+test=rowjump +seed=1"
+      "+test=duplicate +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

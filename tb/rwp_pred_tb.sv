@@ -1677,11 +1677,14 @@ module rwp_pred_tb;
         percent_valid = 20 + 10 * (seed % 4);
         run_raster(24);
       end
-      "flags": run_flags();
+      "flags": begin
+        run_flags();
+        settle();
+        run_rowjump();
+      end
       "sweep": run_sweep();
       "repeat": run_repeat();
       "duplicate": run_duplicate();
-      "rowjump": run_rowjump();
       "clamp": run_clamp();
       "victim": run_victim();
       "idle": run_idle();
