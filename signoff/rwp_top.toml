@@ -1,5 +1,7 @@
 include = "signoff/rwp_top.limits.toml"
 design = "design.json"
+# the longer reset and workload runs of the bench take hours on the gate-level netlists
+patience = 3
 
 [files]
 synth = "build/rwp_top/synth.v"
