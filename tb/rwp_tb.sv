@@ -160,6 +160,12 @@ module rwp_tb;
   longint ok_count = 0;
   longint error_count = 0;
 
+  // the time in ps, read through a real variable: one simulator truncates $realtime to whole ns inside a cast
+  function automatic longint time_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   task automatic fail(input string message);
     errors++;
     $display("%t ERROR %s", $realtime, message);
@@ -920,8 +926,11 @@ module rwp_tb;
       if (axi_arvalid === 1'b1) begin
         check_ar_after_resets();
       end
-      if (noc_reset_ar_held && ++noc_reset_ar_edges > 64) begin
-        noc_reset_ar_held = 0;
+      if (noc_reset_ar_held) begin
+        noc_reset_ar_edges++;
+        if (noc_reset_ar_edges > 64) begin
+          noc_reset_ar_held = 0;
+        end
       end
       if (axi_arvalid === 1'b1 && axi_arready) begin
         axi_accept_ar();
@@ -1070,7 +1079,7 @@ module rwp_tb;
     longint offset;
     for (int n = 0; n < 2000; n++) begin
       @(posedge core_clk);
-      now_ps = longint'($realtime * 1000.0);
+      now_ps = time_ps();
       if (last_ps >= 0) begin
         next_ps = 2 * now_ps - last_ps;
         offset = (next_ps - longint'(noc_rise_time * 1000.0)) % longint'(noc_period_ns * 1000.0);
@@ -2289,33 +2298,42 @@ module rwp_tb;
   // is then empty, and both of its pointers stand at the fills issued since the last noc reset
   task automatic hold_fills(input int segment);
     int keys [$];
-    int mark = ar_keys.size();
+    int mark;
     longint done_cycle;
     longint start;
-    invalidate(7'h7F, done_cycle);
-    segment_keys(keys, segment, 1);
-    foreach (keys[i]) begin
-      fetch_state.delete(keys[i]);
+
+    // the fills that earlier runs issued depend on the simulator's event order, so the pointers can land
+    // on 0; the reads then complete and the segment is fetched once more
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      mark = ar_keys.size();
+      invalidate(7'h7F, done_cycle);
+      segment_keys(keys, segment, 1);
+      foreach (keys[i]) begin
+        fetch_state.delete(keys[i]);
+      end
+      axi_hold = 1;
+      send_segment(segment);
+      wait_stream_sent();
+      start = cycle;
+      while ((ar_keys.size() == mark || cycle - last_ar_cycle < 40 || ar_waiting) && cycle - start < 3000) begin
+        @(posedge core_clk);
+      end
+      if (ar_keys.size() == mark) begin
+        fail($sformatf("segment %0d issued no fill", segment));
+      end else if (ar_keys.size() - mark >= ROB_SLOTS) begin
+        fail($sformatf("segment %0d issued %0d fills, so more may wait for a reorder slot", segment,
+                       ar_keys.size() - mark));
+      end
+      $display("%t %0d fills held, request FIFO pointers at %0d", $realtime, ar_keys.size() - mark,
+               (ar_keys.size() - noc_reset_ar_mark) % (2 * REQUEST_DEPTH));
+      if ((ar_keys.size() - noc_reset_ar_mark) % (2 * REQUEST_DEPTH) != 0) begin
+        return;
+      end
+      axi_hold = 0;
+      wait_quiet(100);
     end
-    axi_hold = 1;
-    send_segment(segment);
-    wait_stream_sent();
-    start = cycle;
-    while ((ar_keys.size() == mark || cycle - last_ar_cycle < 40 || ar_waiting) && cycle - start < 3000) begin
-      @(posedge core_clk);
-    end
-    if (ar_keys.size() == mark) begin
-      fail($sformatf("segment %0d issued no fill", segment));
-    end else if (ar_keys.size() - mark >= ROB_SLOTS) begin
-      fail($sformatf("segment %0d issued %0d fills, so more may wait for a reorder slot", segment,
-                     ar_keys.size() - mark));
-    end
-    $display("%t %0d fills held, request FIFO pointers at %0d", $realtime, ar_keys.size() - mark,
-             (ar_keys.size() - noc_reset_ar_mark) % (2 * REQUEST_DEPTH));
-    if ((ar_keys.size() - noc_reset_ar_mark) % (2 * REQUEST_DEPTH) == 0) begin
-      fail($sformatf("request FIFO pointers at 0 after %0d fills since the last noc reset",
-                     ar_keys.size() - noc_reset_ar_mark));
-    end
+    fail($sformatf("request FIFO pointers at 0 after %0d fills since the last noc reset",
+                   ar_keys.size() - noc_reset_ar_mark));
   endtask
 
   function automatic longint edge_distance(longint time_ps, longint edge_ps, longint half_ps);
@@ -2339,15 +2357,15 @@ module rwp_tb;
     longint start_ps = -1;
     int edges;
     @(posedge core_clk);
-    core_ps = longint'($realtime * 1000.0);
+    core_ps = time_ps();
     @(posedge core_clk);
-    core_half_ps = (longint'($realtime * 1000.0) - core_ps) / 2;
-    core_ps = longint'($realtime * 1000.0);
+    core_half_ps = (time_ps() - core_ps) / 2;
+    core_ps = time_ps();
     @(posedge noc_clk);
-    noc_ps = longint'($realtime * 1000.0);
+    noc_ps = time_ps();
     @(posedge noc_clk);
-    noc_half_ps = (longint'($realtime * 1000.0) - noc_ps) / 2;
-    noc_ps = longint'($realtime * 1000.0);
+    noc_half_ps = (time_ps() - noc_ps) / 2;
+    noc_ps = time_ps();
 
     for (int n = lead + 100; n < lead + 520; n++) begin
       longint candidate = noc_ps + 2 * noc_half_ps * n + noc_offset_ps;
@@ -2372,7 +2390,7 @@ module rwp_tb;
 
     repeat (edges - lead) @(posedge noc_clk);
     axi_hold = 0;
-    #(real'(start_ps) / 1000.0 - $realtime);
+    #(real'(start_ps - time_ps()) / 1000.0);
     $display("%t noc reset of %0d ps from %0d ps after a noc edge and %0d ps after a core edge, %0d reads outstanding",
              $realtime, width_ps, noc_offset_ps, (start_ps - core_ps) % (2 * core_half_ps), axi_reads.size());
     noc_rst_n = 1'b0;
