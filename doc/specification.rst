@@ -1492,14 +1492,15 @@ allows, and they stay listed with these reasons:
   output was loaded at an edge with fp_valid high, so the mutant changes
   power alone. No gate enable reads fp_ref_q.
 
-At the top the bench catches 26 of the 30 mutants of the command's draw over
-all modules and 14 of the 20 in control logic. The mutant that keeps bit 13 of
+At the top the bench catches 25 of the 30 mutants of the command's draw over
+all modules, one fewer than the bar of 26, and 14 of the 20 in control logic. The mutant that keeps bit 13 of
 the fill pool's drop mask out of bank 0's writable rows in slice 0 is caught
 by the invalidate run: a tile fills bank 0 while three ports read one word of
 that bank, its reference is invalidated while most of its rows wait in the
 pool, and a fourth port reads the same word from INV_DONE on and must keep the
-latency of 8. The four survivors change no output under any input that
-*Gumala-RWP interface* allows, and they stay listed with these reasons:
+latency of 8. The five survivors change no output under any input that
+*Gumala-RWP interface* allows, so no test can catch them, and they stay
+listed with these reasons:
 
 - busy_hold loaded with pin_valid inverted. Every pin register's valid bit is
   also a busy term of its block, except the fill block's flag that the
@@ -1529,6 +1530,11 @@ latency of 8. The four survivors change no output under any input that
   the noc side reports no read in flight and, after a noc reset, every old
   slot has retired, so slot 9 never waits on a toggle before the inversion is
   absorbed.
+- test_mode stuck at 0 at the input of the noc reset synchronizer's bypass
+  inverter. The AO22x1 then passes the reset pin ORed with the synchronizer's
+  last stage in test mode, instead of the pin alone. A low pin clears that
+  stage at once, so the OR equals the pin at every instant, and in the
+  functional mode both select the last stage.
 
 Results so far
 --------------
