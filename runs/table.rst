@@ -41,13 +41,20 @@ release_1_0_1        rwp_pred  GDS            23.8     0.0       6.2       1    
 release_1_0_1        rwp_top   GDS            13.9     0.0       8.4       1,734     0     15,462    c089de9
 release_1_0_1        rwp_pred  B0 GDS         14.2     0.0       6.2       n/a       0     3,728     c089de9
 release_1_0_1        rwp_top   B0 GDS         13.9     0.0       8.4       n/a       0     15,462    c089de9
+rtl_repairs          rwp_slice GDS            0.0      0.0       7.8       113       0     12,659    3f0a441
+rtl_repairs          rwp_pred  GDS            22.8     0.0       5.3       4         0     3,822     3f0a441
+rtl_repairs          rwp_top   GDS            13.2     0.0       7.5       4,230     0     15,729    3f0a441
+rtl_repairs          rwp_pred  B0 GDS         6.6      0.0       5.2       n/a       0     3,822     3f0a441
+rtl_repairs          rwp_top   B0 GDS         13.2     0.0       7.5       n/a       0     15,729    3f0a441
 ==================== ========= ============== ======== ========= ======== ========= ===== ========= =======
 
 The ``release`` row is the B0 top's metal-only stage after its slew fix;
 its area is that of A0, since B0 adds no instance. The ``release_1_0_1``
 rows are the build of record *Release 1.0.1*, which streams without time
 stamps. Its DEF files equal those of a clean build at 4ffe46a, and its
-figures those of ``signoff_closure``.
+figures those of ``signoff_closure``. The ``rtl_repairs`` rows are the
+layouts of record *RTL repairs at both revisions*. The slice's inputs did
+not change, and its GDS has the digest of ``release_1_0_1``.
 
 The top's spine was 47.52 um in the first two runs and 84.24 um after.
 The global route of the top in ``top_spine_congestion`` failed, so its
