@@ -194,7 +194,7 @@ must be 0 in functional mode.
 
 Each clock may run at any frequency up to its functional one in the table
 above, in any ratio to the other, and the throughput goals of
-*Gumala-RWP specification*, Throughput, hold at these rated frequencies.
+*Gumala-RWP specification*, Throughput, are set at these rated frequencies.
 noc_clk may be stopped while noc_rst_n is held low. Each side of the clock
 crossing catches the other's reset asynchronously, so a reset of any width is
 seen by both sides. A noc reset clears axi_arvalid at once and withdraws a

@@ -218,7 +218,7 @@ Clocks, resets and test
 
 Each clock may run at any frequency up to the one given above, in any ratio to
 the other, and the throughput goals of *Gumala-RWP specification*, Throughput,
-hold at these rated frequencies. Both reset crossings catch a reset of any
+are set at these rated frequencies. Both reset crossings catch a reset of any
 width. Each reset synchronizer holds the registers of its domain in reset for
 at least two edges of its clock after the reset pin rises, which is all that
 the synchronous-reset registers need, so a reset has no minimum width.
