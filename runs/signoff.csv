@@ -12,19 +12,19 @@ rwp_pred,setup_slack_ns,0.022438
 rwp_pred,synth_cells,20852
 rwp_pred,timed_endpoints,20548
 rwp_pred,wire_length_um,124666
-rwp_pred_b0,bench_cycles,24423
-rwp_pred_b0,cell_area_um2,3728.32
-rwp_pred_b0,core_area_um2,7555.94
-rwp_pred_b0,die_area_um2,8325.76
+rwp_pred_b0,bench_cycles,32808
+rwp_pred_b0,cell_area_um2,3822.04
+rwp_pred_b0,core_area_um2,7651.58
+rwp_pred_b0,die_area_um2,8426.07
 rwp_pred_b0,excepted_endpoints,12
 rwp_pred_b0,exceptions,4
-rwp_pred_b0,hold_slack_ns,0.005747
+rwp_pred_b0,hold_slack_ns,0.006016
 rwp_pred_b0,period_ns,0.8333
-rwp_pred_b0,power_mw,23.4665
-rwp_pred_b0,setup_slack_ns,0.024959
-rwp_pred_b0,synth_cells,20303
-rwp_pred_b0,timed_endpoints,20444
-rwp_pred_b0,wire_length_um,121662
+rwp_pred_b0,power_mw,23.7047
+rwp_pred_b0,setup_slack_ns,0.022407
+rwp_pred_b0,synth_cells,20606
+rwp_pred_b0,timed_endpoints,20548
+rwp_pred_b0,wire_length_um,124823
 rwp_slice,bench_cycles,12700
 rwp_slice,cell_area_um2,12659.3
 rwp_slice,core_area_um2,32584.6
@@ -38,28 +38,28 @@ rwp_slice,setup_slack_ns,0.001185
 rwp_slice,synth_cells,76313
 rwp_slice,timed_endpoints,45832
 rwp_slice,wire_length_um,812237
-rwp_top,bench_cycles,7876
-rwp_top,bench_fill_cycles_per_tile,9.8
-rwp_top,bench_idle_end_ns,6527
-rwp_top,bench_idle_start_ns,5527
+rwp_top,bench_cycles,23987
+rwp_top,bench_fill_cycles_per_tile,10
+rwp_top,bench_idle_end_ns,19964
+rwp_top,bench_idle_start_ns,18963
 rwp_top,bench_independent_fill_cycles_per_tile,10
 rwp_top,bench_independent_read_rows_per_kcycle,3953
-rwp_top,bench_load_end_ns,5065
+rwp_top,bench_load_end_ns,5049
 rwp_top,bench_load_start_ns,2458
-rwp_top,bench_read_rows_per_kcycle,3963
-rwp_top,cell_area_um2,15461.8
+rwp_top,bench_read_rows_per_kcycle,3872
+rwp_top,cell_area_um2,15728.6
 rwp_top,core_area_um2,213754
 rwp_top,die_area_um2,217804
-rwp_top,excepted_endpoints,968
+rwp_top,excepted_endpoints,604
 rwp_top,exceptions,18
-rwp_top,hold_slack_ns,0.005393
+rwp_top,hold_slack_ns,0.007027
 rwp_top,max_delays_ns,11.8333
 rwp_top,period_ns,0.8333
-rwp_top,power_mw,479.583
-rwp_top,setup_slack_ns,0.01468
-rwp_top,synth_cells,68332
-rwp_top,timed_endpoints,74798
-rwp_top,wire_length_um,1.56987e+06
+rwp_top,power_mw,481.687
+rwp_top,setup_slack_ns,0.017236
+rwp_top,synth_cells,68539
+rwp_top,timed_endpoints,74824
+rwp_top,wire_length_um,1.60276e+06
 rwp_top_b0,bench_cycles,7884
 rwp_top_b0,bench_fill_cycles_per_tile,9.8
 rwp_top_b0,bench_idle_end_ns,6534
