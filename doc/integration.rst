@@ -10,25 +10,21 @@ and the clock, reset and test ports on the south edge. Function and ports
 are specified in *Gumala-RWP interface* (revision B0 in its section Revision
 B0), the floorplan and budgets in *Gumala-RWP specification*.
 
-Revision A0 is signed off: the sign-off command gave SIGNOFF PASS at
-rwp_slice, rwp_pred and rwp_top in the ``make signoff`` run at b0a318d.
-Revision B0 is signed off: rwp_pred_b0 and rwp_top_b0 gave SIGNOFF PASS
-in runs of their own at d01eafa, the top's fill-stall net driven by a spare
-buffer. Release 1.0 is the design and record of commit 6b90f94: all five
-configurations pass the release bars. Release 1.0.1 adds no change to
-the design. It runs every project check on B0 as on A0, adds the flat
-timing reports to the top's hand-off and streams each GDS without time
-stamps, so that a build from a clean checkout reproduces every digest of
-the hand-off manifests. It is not yet released. The README gives the
-figures and what is open.
-
+The block's RTL holds five repairs made after release 1.0 (the duplicate
+filter, the written flags, and the reset crossings of the fill path), and
+both revisions were laid out again from it at commit 3f0a441. On those
+layouts the sign-off command gave SIGNOFF PASS at rwp_slice, rwp_pred and
+rwp_pred_b0. The top's run passed every check but its mutant draw, whose
+five survivors change no output, and it has the read goal of the workload
+open. The B0 top's full run has not been made. Release 1.0 (commit 6b90f94)
+predates the repairs. The README gives the figures and what is open.
 
 Levels and views
 ================
 
 rwp_top contains four placements of the window slice and one of the
 predictor, each hardened on its own and placed as a block. The outlines are
-those of the ``make signoff`` run at b0a318d.
+those of the layouts at 3f0a441.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +44,7 @@ those of the ``make signoff`` run at b0a318d.
      - 7 x fakeram_256x128
    * - rwp_pred
      - u_pred
-     - 92.88 x 89.64 um
+     - 92.88 x 90.72 um
      - 2 x fakeram_256x64
 
 ``make handoff`` collects the views of both revisions from the routed
@@ -148,7 +144,7 @@ need not stop the clock when the encoder idles.
 
 Insertion delays of core_clk, from each level's clock port to the mean
 arrival at its registers and memories, as the sign-off command measured them
-in the ``make signoff`` run at b0a318d (functional mode; the shift mode
+on the layouts at 3f0a441 (functional mode; the shift mode
 reads the same tree):
 
 .. list-table::
@@ -166,19 +162,19 @@ reads the same tree):
      - 154.8 ps
      - 20.8 ps
    * - rwp_pred
-     - 202.8 ps
-     - 146.2 ps
-     - 115.5 ps
-     - 11.6 ps
+     - 201.6 ps
+     - 145.7 ps
+     - 115.2 ps
+     - 11.8 ps
    * - rwp_top
-     - 518.1 ps
-     - 384.0 ps
-     - 309.2 ps
-     - 51.2 ps (own registers)
+     - 524.7 ps
+     - 389.8 ps
+     - 315.5 ps
+     - 47.2 ps (own registers)
 
 The top's tree reaches each partition's clock pin earlier than its own
 registers by that partition's insertion delay, so that the registers of all
-levels see core_clk together. Over every register and memory clocked by core_clk in all levels, the flat check read a skew of 87.3 ps at SS and 47.3 ps at FF (at most 120 ps), and flat setup of +2.9 ps at SS and hold of +5.2 ps at FF. The insertion delays rest on the
+levels see core_clk together. Over every register and memory clocked by core_clk in all levels, the flat check of the layouts at 3f0a441 read a skew of 99.0 ps at SS and 53.8 ps at FF (at most 120 ps), and flat setup of +12.6 ps at SS and hold of +6.7 ps at FF. The insertion delays rest on the
 SRAMs' typical-only views and are estimates.
 
 core_rst_n may be asserted alone at any time. noc_rst_n must be asserted
@@ -231,17 +227,17 @@ a 5.4 um pitch, and the top's M7 straps meet the partitions' M6 straps through
 via arrays at a cut pitch of 0.078 um. The static IR-drop limit of 3% of the
 supply per rail is shared inside the block as 2% for the top and 1% for a
 partition. The chip's grid feeds the block at its M9 pins, and the chip's own
-drop to those pins adds to the block's. In the ``make signoff`` run at
-b0a318d the sign-off command read a drop of 0.57% in the slice and 0.40% in
-the predictor, each alone, and 1.54% on VDD and 1.47% on VSS at the top, fed over all of its M9
-straps.
+drop to those pins adds to the block's. On the layouts at 3f0a441 the
+sign-off command read a drop of 0.58% in the slice and 0.47% in the
+predictor, each alone, and 1.64% on VDD and 1.59% on VSS at the top, fed
+over all of its M9 straps.
 
 The macros draw about 125 mW, or 198 mA at 0.63 V (4.0 mW for each of the
 28 fakeram_256x128, 2.5 mW for each fakeram_256x64 and 2.0 mW for each
-fakeregfile_128x64). In the same run the sign-off command put the workload's
-power at 82.0 mW for each slice and 22.1 mW for the predictor, and 452.4 mW
-for the top's run, 382.5 mW of it in macros, which counts each partition
-with its own run's figure.
+fakeregfile_128x64). In the same runs the sign-off command put the
+workload's power at 88.4 mW for each slice and 23.7 mW for the predictor,
+and 481.7 mW for the top's run, 409.9 mW of it in macros, which counts each
+partition with its own run's figure.
 
 
 Pin placement

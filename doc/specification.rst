@@ -1539,32 +1539,23 @@ listed with these reasons:
 Results so far
 --------------
 
-Revision A0 is signed off. In one ``make signoff`` from a clean checkout at
-commit b0a318d the sign-off command gave SIGNOFF PASS at rwp_slice (setup
-+1.2 ps at SS, hold +7.6 ps at FF), rwp_pred (+25.0 ps, +5.7 ps) and
-rwp_top (+14.7 ps, +5.4 ps, supply drop 1.54%), and every project check
-passed: across the hierarchy, flat setup +2.9 ps at SS and hold +5.2 ps at
-FF in both modes, core skew 87.3 ps at SS and 47.3 ps at FF; idle power
-5.6% of full load at TT; the fill-wait bound; scan, reset, SLVT, spares,
-channels and the floorplan of each level. Every memory has typical views
-only, so slack, skew and power are estimates.
+The layouts of the RTL repairs (commit 3f0a441) stand as follows. The
+sign-off command gave SIGNOFF PASS at rwp_slice (setup +1.2 ps at SS, hold
++7.6 ps at FF), rwp_pred (+22.4 ps, +6.0 ps, die 8,426 um2) and rwp_pred_b0
+(+22.4 ps, +6.0 ps). At rwp_top 27 checks passed (setup +17.2 ps, hold
++7.0 ps, supply drop 1.64% on VDD and 1.59% on VSS, 481.7 mW). The run
+failed on the mutant draw over all modules, 25 of 30 against 26, whose five
+survivors change no output (Verification), and the read goal is open
+(Throughput). Every project check passed on both revisions: across the
+hierarchy, flat setup +12.6 ps at SS and hold +6.7 ps at FF in both modes,
+core skew 99.0 ps at SS and 53.8 ps at FF, idle power 5.5% of full load at
+TT, the fill-wait bound, scan, reset, SLVT, spares, channels and the
+floorplan of each level. B0 is proved equal to its patched RTL and XOR-clean
+through M1, and uses 6 spare gates in the predictor and 20 spare gates and
+5 spare flops in the top. The B0 top's full sign-off run has not been made.
+Every memory has typical views only, so slack, skew and power are estimates.
 
-Revision B0 is signed off. It is built at both changed levels by
-metal-only scripts on the routed A0 databases, proved equal to its patched
-RTL and XOR-clean through M1, and rwp_pred_b0 and rwp_top_b0 gave SIGNOFF
-PASS in runs of their own at d01eafa (rwp_top_b0: setup +14.5 ps at SS,
-hold +5.4 ps at FF, worst slew 209.7 ps, supply drop 1.64%). A spare buffer
-on the fill-stall net mended the slew miss of the closing run (352 ps at
-SS, where a spare NOR2x1 drove the net). Release 1.0 is made: with the
-partitions' unit benches as their own benches, all five configurations
-gave SIGNOFF PASS with the release bars, the tops at d01eafa.
-
-Release 1.0.1 changes no RTL and no layout. Every project check passes on
-B0 at both changed levels and across the B0 hierarchy, with flat setup
-+2.9 ps at SS, flat hold +5.2 ps at FF and a core skew of 87.3 ps. Each GDS
-is streamed without time stamps, and two builds from clean checkouts gave
-the same digest for every hand-off file. The release waits for one ``make
-signoff`` from a clean checkout and the release bars. The README holds the
-table of targets, and the run records ``runs/signoff_closure.rst``,
-``runs/release.rst`` and ``runs/release_1_0_1.rst`` the details.
-
+Release 1.0 (commit 6b90f94) was signed off on all five configurations with
+the release bars, before the repairs. The README holds the table of
+targets, and the run records ``runs/rtl_repairs.rst``,
+``runs/throughput_seeds.rst`` and ``runs/release.rst`` the details.
