@@ -169,7 +169,9 @@ the noc reset synchronizer's bypass inverter, is new in this draw, and no
 test can catch it, because a low reset pin clears the stage that the
 mutant adds to the bypass. The row that lists the survivors was added to
 the pending list while the run was under way, after the command had read
-it, so the run reports FAIL where the committed tree should give OPEN. The
+it, so the run reports FAIL. A run of lock, design, bench and mutants with
+the committed pending list gave OPEN at mutants (25 of 30 and 14 of 20,
+898 s). The
 read goal was open through its pending row. The B0 top's lock, design,
 bench and mutants checks ran on its own (bench passed, mutants 25 of 30
 with the same survivors). A full run of the B0 top was not made.

@@ -38,8 +38,9 @@ Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
   (pending), and the mutant draw over all modules caught 25 of 30 against
   a bar of 26. The five survivors change no output (specification,
   Verification), and their row was added to `signoff/pending` while the run
-  was under way, after the command had read the list. A run from the
-  committed tree is expected to end in SIGNOFF OPEN, but has not been made.
+  was under way, after the command had read the list. A run of lock,
+  design, bench and mutants from the committed tree then gave OPEN at
+  mutants. A full run from the committed tree has not been made.
 - rwp_top_b0: lock, design, bench and mutants ran (bench passed, mutants
   25 of 30 with the same five survivors). Its full run has not been made.
 - Every project check passed on both revisions (`make checks`,
