@@ -174,7 +174,13 @@ the committed pending list gave OPEN at mutants (25 of 30 and 14 of 20,
 898 s). The
 read goal was open through its pending row. The B0 top's lock, design,
 bench and mutants checks ran on its own (bench passed, mutants 25 of 30
-with the same survivors). A full run of the B0 top was not made.
+with the same survivors). A partial run of the B0 top (every check but
+bench, mutants and routing, which ran on their own or in the flow) passed
+size, structure, design, equivalence, coverage, frozen, RTL, gate-level
+simulation, placement, crossings, grid, electrical (worst slew 207.3 ps at
+SS), parasitics, slack (setup +17.3 ps at SS, hold +7.0 ps at FF), corners
+and LVS. Its DRC, supply drop and power had not ended when this was
+recorded. A full run of the B0 top was not made.
 
 .. code-block:: text
 

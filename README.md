@@ -42,7 +42,12 @@ Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
   design, bench and mutants from the committed tree then gave OPEN at
   mutants. A full run from the committed tree has not been made.
 - rwp_top_b0: lock, design, bench and mutants ran (bench passed, mutants
-  25 of 30 with the same five survivors). Its full run has not been made.
+  25 of 30 with the same five survivors). A partial run passed size,
+  structure, design, equivalence, coverage, frozen, RTL, gate-level
+  simulation, placement, crossings, grid, electrical, parasitics, slack
+  (setup +17.3 ps at SS, hold +7.0 ps at FF), corners and LVS; its DRC,
+  supply drop, power and the rest had not ended when this was recorded. Its
+  full run has not been made.
 - Every project check passed on both revisions (`make checks`,
   `make b0-checks`), and every level and B0 level is proved equal to its RTL.
 
@@ -83,8 +88,8 @@ B0 columns are given where B0 changes the level; B0's slice is A0's.
 
 | Target | Limit | rwp_slice | rwp_pred | rwp_top | B0: rwp_pred | B0: rwp_top | Met |
 |---|---|---|---|---|---|---|---|
-| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +22.4 ps | +17.2 ps | +22.4 ps | B0_SETUP | yes |
-| Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +6.0 ps | +7.0 ps | +6.0 ps | B0_HOLD | yes |
+| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +22.4 ps | +17.2 ps | +22.4 ps | +17.3 ps (partial run) | yes |
+| Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +6.0 ps | +7.0 ps | +6.0 ps | +7.0 ps (partial run) | yes |
 | Flat timing across the hierarchy, both modes | 0 ps | | | setup +12.6 ps (SS), hold +6.7 ps (FF) | | setup +12.6 ps (SS), hold +6.7 ps (FF) | yes |
 | Core skew across the hierarchy | at most 120 ps | | | 99.0 ps (SS), 53.8 ps (FF) | | 99.0 ps (SS), 53.8 ps (FF) | yes |
 | Read rows per 1,000 cycles (workload, worst of 8 seeds) | at least 3,960 | | | 3,872 (3,872 to 3,966) | | 3,872 (bench) | no |
@@ -100,9 +105,9 @@ B0 columns are given where B0 changes the level; B0's slice is A0's.
 | Four-state reset, fill-wait bound (project checks) | no unknown valid or ready output; 47 cycles | | | pass; 35 cycles | | pass, new registers known; 35 cycles | yes |
 | Spares used by the B0 change | at most 30 | | | | 6 gates | 20 gates, 5 flops | yes |
 | Layout XOR of A0 and B0 through M1 | no difference | | | | clean | clean | yes |
-| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.64% VDD, 1.59% VSS | 0.47% | B0_IR | yes |
-| Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 256 ps) | 0 over (worst 204 ps) | 0 over (worst 257 ps) | B0_SLEW | yes |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | B0_DRC | yes |
+| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.64% VDD, 1.59% VSS | 0.47% | not measured | yes, except the B0 top |
+| Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 256 ps) | 0 over (worst 204 ps) | 0 over (worst 257 ps) | 0 over (worst 207 ps, partial run) | yes |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0 (flow), DRC not run, LVS pass (partial run) | yes, except the B0 top's DRC |
 | Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 30, 19 | 30, 19 | 25, 14 | 29, 19 | 25, 14 | no (top: 5 survivors that change no output) |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
 | Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,852 | 68,539 | 20,606 | 68,346 | estimates |
