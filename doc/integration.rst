@@ -14,9 +14,9 @@ The block's RTL holds five repairs made after release 1.0 (the duplicate
 filter, the written flags, and the reset crossings of the fill path), and
 both revisions were laid out again from it at commit 3f0a441. On those
 layouts the sign-off command gave SIGNOFF PASS at rwp_slice, rwp_pred and
-rwp_pred_b0. The top's run passed every check but its mutant draw, whose
-five survivors change no output, and it has the read goal of the workload
-open. The B0 top's full run has not been made. Release 1.0 (commit 6b90f94)
+rwp_pred_b0. The top's run gave SIGNOFF OPEN: every check passed but its
+mutant draw, whose five survivors change no output, and the read goal of the
+workload, both on the pending list. The B0 top's full run has not been made. Release 1.0 (commit 6b90f94)
 predates the repairs. The README gives the figures and what is open.
 
 Levels and views

@@ -1543,10 +1543,10 @@ The layouts of the RTL repairs (commit 3f0a441) stand as follows. The
 sign-off command gave SIGNOFF PASS at rwp_slice (setup +1.2 ps at SS, hold
 +7.6 ps at FF), rwp_pred (+22.4 ps, +6.0 ps, die 8,426 um2) and rwp_pred_b0
 (+22.4 ps, +6.0 ps). At rwp_top 27 checks passed (setup +17.2 ps, hold
-+7.0 ps, supply drop 1.64% on VDD and 1.59% on VSS, 481.7 mW). The run
-failed on the mutant draw over all modules, 25 of 30 against 26, whose five
-survivors change no output (Verification), and the read goal is open
-(Throughput). Every project check passed on both revisions: across the
++7.0 ps, supply drop 1.64% on VDD and 1.59% on VSS, 481.7 mW), and the
+run ended SIGNOFF OPEN: the mutant draw over all modules caught 25 of 30
+against 26, whose five survivors change no output (Verification), and the
+read goal is open (Throughput); both are on the pending list. Every project check passed on both revisions: across the
 hierarchy, flat setup +12.6 ps at SS and hold +6.7 ps at FF in both modes,
 core skew 99.0 ps at SS and 53.8 ps at FF, idle power 5.5% of full load at
 TT, the fill-wait bound, scan, reset, SLVT, spares, channels and the

@@ -156,40 +156,43 @@ Sign-off
      - 0.47%
      - frozen passed, mutants 29 and 19
    * - rwp_top
-     - FAIL, 27 passed
+     - OPEN, 27 passed
      - +17.2 ps
      - +7.0 ps
      - 1.64%, 1.59%
      - 481.7 mW, mutants 25 and 14, read goal open
 
-The top's run failed on its mutant draw over all modules: 25 of 30 against
-the bar of 26. The five survivors change no output (the specification's
-Verification section gives each reason). The fifth, test_mode stuck at 0 at
-the noc reset synchronizer's bypass inverter, is new in this draw, and no
-test can catch it, because a low reset pin clears the stage that the
-mutant adds to the bypass. The row that lists the survivors was added to
-the pending list while the run was under way, after the command had read
-it, so the run reports FAIL. A run of lock, design, bench and mutants with
-the committed pending list gave OPEN at mutants (25 of 30 and 14 of 20,
-898 s). The
-read goal was open through its pending row. The B0 top's lock, design,
-bench and mutants checks ran on its own (bench passed, mutants 25 of 30
-with the same survivors). A partial run of the B0 top (every check but
-bench, mutants and routing, which ran on their own or in the flow) passed
-size, structure, design, equivalence, coverage, frozen, RTL, gate-level
-simulation, placement, crossings, grid, electrical (worst slew 207.3 ps at
-SS), parasitics, slack (setup +17.3 ps at SS, hold +7.0 ps at FF), corners
-and LVS. Its DRC, supply drop and power had not ended when this was
-recorded. A full run of the B0 top was not made.
+The top's first run, made while the pending list was being written, failed
+on its mutant draw over all modules: 25 of 30 against the bar of 26. The
+five survivors change no output (the specification's Verification section
+gives each reason). The fifth, test_mode stuck at 0 at the noc reset
+synchronizer's bypass inverter, is new in this draw, and no test can catch
+it, because a low reset pin clears the stage that the mutant adds to the
+bypass. The row that lists the survivors was added to the pending list after
+that run had read it. The full run of the top from the committed tree at
+2b70163 (the layouts of 3f0a441, 8,612 s at six jobs) then ended SIGNOFF OPEN:
+27 checks passed, the mutants check (25 of 30 and 14 of 20) and the read goal
+(3,872) open through their pending rows, and every figure equal to the first
+run's (setup +17.2 ps, hold +7.0 ps, drop 1.64%, 481.7 mW, 22 figures
+written to the run table unchanged).
 
 .. code-block:: text
 
-   FAIL  mutants      1 of 2 items passed, 1271 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-   PASS  slack        48 of 48 items passed, 5428 s
-   PASS  ir           2 of 2 items passed, 5713 s
+   OPEN  mutants      1 of 2 items passed, 1347 s
+   PASS  drc          3 of 3 items passed, 4177 s
+   PASS  slack        48 of 48 items passed, 4798 s
+   PASS  ir           2 of 2 items passed, 7992 s
+   PASS  routing      5 of 5 items passed, 8612 s
    OPEN  goals        2 of 3 items passed, 0 s
-   SIGNOFF FAIL rwp_top (not signed off): 27 passed; failed: mutants; open: goals
+   SIGNOFF OPEN rwp_top (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The B0 top's full run had not ended when this was written. Before it, its lock,
+design, bench and mutants checks ran on their own (bench passed, mutants 25
+of 30 with the same survivors), and a partial run (every check but bench,
+mutants and routing) passed size, structure, design, equivalence, coverage,
+frozen, RTL, gate-level simulation, placement, crossings, grid, electrical
+(worst slew 207.3 ps at SS), parasitics, slack (setup +17.3 ps at SS, hold
++7.0 ps at FF), corners and LVS before it was stopped.
 
 ``make checks`` and ``make b0-checks`` passed every item, and every broken
 input failed as it should. Flat setup across the hierarchy is +12.6 ps at
@@ -205,8 +208,7 @@ Not checked
 
 The reasoning behind the history of eight assumes one grant a cycle at most
 and at least three cycles between the last row of one candidate and the first
-of the next, which the row generator guarantees. The top's sign-off was not
-run again on the committed tree, and the B0 top's full run was not made. A
+of the next, which the row generator guarantees. A
 core reset that asserts
 within the setup window of a noc edge can still let one AR out. Its read is
 marked stale and dropped, but it is issued after the reset, and no bench run
