@@ -60,25 +60,25 @@ rwp_top,setup_slack_ns,0.017236
 rwp_top,synth_cells,68539
 rwp_top,timed_endpoints,74824
 rwp_top,wire_length_um,1.60276e+06
-rwp_top_b0,bench_cycles,7884
-rwp_top_b0,bench_fill_cycles_per_tile,9.8
-rwp_top_b0,bench_idle_end_ns,6534
-rwp_top_b0,bench_idle_start_ns,5533
+rwp_top_b0,bench_cycles,23995
+rwp_top_b0,bench_fill_cycles_per_tile,10
+rwp_top_b0,bench_idle_end_ns,19971
+rwp_top_b0,bench_idle_start_ns,18970
 rwp_top_b0,bench_independent_fill_cycles_per_tile,10
 rwp_top_b0,bench_independent_read_rows_per_kcycle,3953
-rwp_top_b0,bench_load_end_ns,5065
+rwp_top_b0,bench_load_end_ns,5049
 rwp_top_b0,bench_load_start_ns,2458
-rwp_top_b0,bench_read_rows_per_kcycle,3963
-rwp_top_b0,cell_area_um2,15461.8
+rwp_top_b0,bench_read_rows_per_kcycle,3872
+rwp_top_b0,cell_area_um2,15728.6
 rwp_top_b0,core_area_um2,213754
 rwp_top_b0,die_area_um2,217804
-rwp_top_b0,excepted_endpoints,968
+rwp_top_b0,excepted_endpoints,604
 rwp_top_b0,exceptions,18
-rwp_top_b0,hold_slack_ns,0.005393
+rwp_top_b0,hold_slack_ns,0.007027
 rwp_top_b0,max_delays_ns,11.8333
 rwp_top_b0,period_ns,0.8333
-rwp_top_b0,power_mw,479.552
-rwp_top_b0,setup_slack_ns,0.014483
-rwp_top_b0,synth_cells,68637
-rwp_top_b0,timed_endpoints,74808
-rwp_top_b0,wire_length_um,1.57036e+06
+rwp_top_b0,power_mw,481.692
+rwp_top_b0,setup_slack_ns,0.017256
+rwp_top_b0,synth_cells,68337
+rwp_top_b0,timed_endpoints,74834
+rwp_top_b0,wire_length_um,1.60325e+06
