@@ -16,7 +16,7 @@ both revisions were laid out again from it at commit 3f0a441. On those
 layouts the sign-off command gave SIGNOFF PASS at rwp_slice, rwp_pred and
 rwp_pred_b0. The top's run gave SIGNOFF OPEN: every check passed but its
 mutant draw, whose five survivors change no output, and the read goal of the
-workload, both on the pending list. The B0 top's full run has not been made. Release 1.0 (commit 6b90f94)
+workload, both on the pending list. The B0 top's run gave SIGNOFF OPEN on the same two items. Release 1.0 (commit 6b90f94)
 predates the repairs. The README gives the figures and what is open.
 
 Levels and views

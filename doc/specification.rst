@@ -1552,7 +1552,9 @@ core skew 99.0 ps at SS and 53.8 ps at FF, idle power 5.5% of full load at
 TT, the fill-wait bound, scan, reset, SLVT, spares, channels and the
 floorplan of each level. B0 is proved equal to its patched RTL and XOR-clean
 through M1, and uses 6 spare gates in the predictor and 20 spare gates and
-5 spare flops in the top. The B0 top's full sign-off run has not been made.
+5 spare flops in the top. The B0 top's sign-off run ended SIGNOFF OPEN on
+the same two items, with 28 checks passed (setup +17.3 ps, hold +7.0 ps,
+supply drop 1.64%).
 Every memory has typical views only, so slack, skew and power are estimates.
 
 Release 1.0 (commit 6b90f94) was signed off on all five configurations with

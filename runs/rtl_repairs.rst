@@ -161,6 +161,12 @@ Sign-off
      - +7.0 ps
      - 1.64%, 1.59%
      - 481.7 mW, mutants 25 and 14, read goal open
+   * - rwp_top_b0
+     - OPEN, 28 passed
+     - +17.3 ps
+     - +7.0 ps
+     - 1.64%, 1.59%
+     - 481.7 mW, frozen passed, mutants 25 and 14, read goal open
 
 The top's first run, made while the pending list was being written, failed
 on its mutant draw over all modules: 25 of 30 against the bar of 26. The
@@ -186,13 +192,24 @@ written to the run table unchanged).
    OPEN  goals        2 of 3 items passed, 0 s
    SIGNOFF OPEN rwp_top (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, faults, record
 
-The B0 top's full run had not ended when this was written. Before it, its lock,
-design, bench and mutants checks ran on their own (bench passed, mutants 25
-of 30 with the same survivors), and a partial run (every check but bench,
-mutants and routing) passed size, structure, design, equivalence, coverage,
-frozen, RTL, gate-level simulation, placement, crossings, grid, electrical
-(worst slew 207.3 ps at SS), parasitics, slack (setup +17.3 ps at SS, hold
-+7.0 ps at FF), corners and LVS before it was stopped.
+The B0 top's full run from the committed tree at 2b70163 (8,699 s at six
+jobs, after the A0 top's run) also ended SIGNOFF OPEN, with 28 checks passed,
+frozen among them, and the same two rows open: the mutant draw (25 of 30 and
+14 of 20, the same five survivors) and the read goal (3,872). Its worst slew
+was 207.3 ps at SS (a spare gate's input), its DRC deck ran 258 rules on 443
+of 2,214 windows with no violation, and LVS passed.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1230 s
+   PASS  lvs          7 of 7 items passed, 1701 s
+   PASS  slack        48 of 48 items passed, 3987 s
+   PASS  drc          3 of 3 items passed, 4466 s
+   PASS  power        4 of 4 items passed, 7698 s
+   PASS  ir           2 of 2 items passed, 8370 s
+   PASS  routing      5 of 5 items passed, 8699 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN rwp_top_b0 (not signed off): 28 passed; open: mutants, goals; not applicable: antenna, rebuilt, faults, record
 
 ``make checks`` and ``make b0-checks`` passed every item, and every broken
 input failed as it should. Flat setup across the hierarchy is +12.6 ps at

@@ -17,7 +17,7 @@ The picture is the routed A0 top, drawn by `make readme-picture`.
 
 ## Status
 
-**The RTL repairs are laid out and their sign-off is nearly complete.** Five
+**The RTL repairs are laid out and signed off to OPEN at both tops.** Five
 defects found at the block's ports are mended in the RTL of both revisions
 (`runs/rtl_repairs.rst`): a tile could be allocated twice and then hit with
 another tile's pixels, the above and above-right candidates were lost after a
@@ -38,13 +38,10 @@ Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
   read goal is open, and the mutant draw over all modules caught 25 of 30
   against a bar of 26; both stand in `signoff/pending`. The five survivors
   change no output (specification, Verification).
-- rwp_top_b0: lock, design, bench and mutants ran (bench passed, mutants
-  25 of 30 with the same five survivors). A partial run passed size,
-  structure, design, equivalence, coverage, frozen, RTL, gate-level
-  simulation, placement, crossings, grid, electrical, parasitics, slack
-  (setup +17.3 ps at SS, hold +7.0 ps at FF), corners and LVS; its DRC,
-  supply drop, power and the rest had not ended when this was recorded. Its
-  full run has not been made.
+- rwp_top_b0: SIGNOFF OPEN, 28 checks passed (frozen among them), with
+  the same two rows open: the read goal and the mutant draw (25 of 30, the
+  same five survivors). Setup +17.3 ps at SS, hold +7.0 ps at FF, supply
+  drop 1.64% on VDD and 1.59% on VSS, DRC and LVS clean.
 - Every project check passed on both revisions (`make checks`,
   `make b0-checks`), and every level and B0 level is proved equal to its RTL.
 
@@ -62,8 +59,9 @@ on all five configurations with the release bars (`runs/release.rst`).
 Release 1.0.1 (B0 through the project's own checks, the partitions'
 surviving mutants, a GDS that a rebuild reproduces) is in the tree but was
 not released: its top runs were not completed before the RTL repairs
-changed the design (`runs/release_1_0_1.rst`). No release holds the repairs
-yet.
+changed the design (`runs/release_1_0_1.rst`). No release holds the repairs:
+the release bars leave nothing open, and the read goal and the top's mutant
+draw are.
 
 Weaknesses that stay listed: the three surviving mutants of the partitions'
 unit benches and the five of the top, all shown in the specification to
@@ -78,15 +76,14 @@ an estimate).
 
 Measured on the layouts of the RTL repairs at 3f0a441 (record
 `runs/rtl_repairs.rst`), in the sign-off runs named above, `make checks`,
-`make b0-checks` and the testbench's workload run. The B0 top's
-sign-off figures come from its partial run, named where used. Timing uses
+`make b0-checks` and the testbench's workload run. Timing uses
 the SRAMs' typical views with a 10% derate, so every slack is an estimate.
 B0 columns are given where B0 changes the level; B0's slice is A0's.
 
 | Target | Limit | rwp_slice | rwp_pred | rwp_top | B0: rwp_pred | B0: rwp_top | Met |
 |---|---|---|---|---|---|---|---|
-| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +22.4 ps | +17.2 ps | +22.4 ps | +17.3 ps (partial run) | yes |
-| Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +6.0 ps | +7.0 ps | +6.0 ps | +7.0 ps (partial run) | yes |
+| Core clock, sign-off setup (SS) | 1.2 GHz (833.3 ps) | +1.2 ps | +22.4 ps | +17.2 ps | +22.4 ps | +17.3 ps | yes |
+| Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +6.0 ps | +7.0 ps | +6.0 ps | +7.0 ps | yes |
 | Flat timing across the hierarchy, both modes | 0 ps | | | setup +12.6 ps (SS), hold +6.7 ps (FF) | | setup +12.6 ps (SS), hold +6.7 ps (FF) | yes |
 | Core skew across the hierarchy | at most 120 ps | | | 99.0 ps (SS), 53.8 ps (FF) | | 99.0 ps (SS), 53.8 ps (FF) | yes |
 | Read rows per 1,000 cycles (workload, worst of 8 seeds) | at least 3,960 | | | 3,872 (3,872 to 3,966) | | 3,872 (bench) | no |
@@ -102,13 +99,13 @@ B0 columns are given where B0 changes the level; B0's slice is A0's.
 | Four-state reset, fill-wait bound (project checks) | no unknown valid or ready output; 47 cycles | | | pass; 35 cycles | | pass, new registers known; 35 cycles | yes |
 | Spares used by the B0 change | at most 30 | | | | 6 gates | 20 gates, 5 flops | yes |
 | Layout XOR of A0 and B0 through M1 | no difference | | | | clean | clean | yes |
-| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.64% VDD, 1.59% VSS | 0.47% | not measured | yes, except the B0 top |
-| Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 256 ps) | 0 over (worst 204 ps) | 0 over (worst 257 ps) | 0 over (worst 207 ps, partial run) | yes |
-| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0 (flow), DRC not run, LVS pass (partial run) | yes, except the B0 top's DRC |
+| Static IR drop | 1% partition, 2% top | 0.58% | 0.47% | 1.64% VDD, 1.59% VSS | 0.47% | 1.64% VDD, 1.59% VSS | yes |
+| Slew and capacitance (both modes, every corner) | 320 ps, Liberty limits | 0 over (worst 251 ps) | 0 over (worst 256 ps) | 0 over (worst 204 ps) | 0 over (worst 257 ps) | 0 over (worst 207 ps) | yes |
+| Router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | yes |
 | Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 30, 19 | 30, 19 | 25, 14 | 29, 19 | 25, 14 | no (top: 5 survivors that change no output) |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
-| Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,852 | 68,539 | 20,606 | 68,346 | estimates |
-| Sign-off | SIGNOFF PASS | PASS | PASS | OPEN (27 passed; mutants, read goal pending) | PASS | not run in full | no |
+| Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,852 | 68,539 | 20,606 | 68,337 | estimates |
+| Sign-off | SIGNOFF PASS | PASS | PASS | OPEN (27 passed; mutants, read goal pending) | PASS | OPEN (28 passed; mutants, read goal pending) | no |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
 (`runs/banks.rst`), so the block holds 34 SRAM macros. The locked limits'
