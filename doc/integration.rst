@@ -313,7 +313,7 @@ Revision B0
    * - cells
      - spare kits placed, inputs tied
      - the same instances: the predictor rewires 6 spare gates of 2 kits,
-       the top 19 spare gates and 5 spare flops of 4 kits
+       the top 20 spare gates and 5 spare flops of 5 kits
    * - layers
      - as built
      - every layer through M1 equal to A0 by layout XOR; only V1 and above

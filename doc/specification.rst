@@ -964,7 +964,7 @@ partitions and 17.3 um away in the top.
 
 B0's top change needs five flops (a 4-bit counter and the sticky bit), that
 is three kits within reach of the fill-request queue in the hub. B0 uses
-6 spare gates in the predictor, and 19 spare gates and 5 spare flops in the
+6 spare gates in the predictor, and 20 spare gates and 5 spare flops in the
 top, within the limit of 30 for each change.
 
 
@@ -1551,8 +1551,7 @@ hierarchy, flat setup +12.6 ps at SS and hold +6.7 ps at FF in both modes,
 core skew 99.0 ps at SS and 53.8 ps at FF, idle power 5.5% of full load at
 TT, the fill-wait bound, scan, reset, SLVT, spares, channels and the
 floorplan of each level. B0 is proved equal to its patched RTL and XOR-clean
-through M1, and uses 6 spare gates in the predictor and 20 spare gates and
-5 spare flops in the top. The B0 top's sign-off run ended SIGNOFF OPEN on
+through M1, with the spare use given in Spare cells. The B0 top's sign-off run ended SIGNOFF OPEN on
 the same two items, with 28 checks passed (setup +17.3 ps, hold +7.0 ps,
 supply drop 1.64%).
 Every memory has typical views only, so slack, skew and power are estimates.
