@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import random
 
 import rwp_model as m
 
@@ -62,6 +63,30 @@ def load_segments():
         words.extend(m.pkt_final_mv(ref, *vectors[ref]) for ref in all_refs[1:])
         segments.append(words)
     return segments
+
+
+# throughput seeds from 1: a new frame of all seven references each, superblocks in raster order from
+# (10, 10) and random vectors
+DRAWN_SEEDS = 40
+DRAWN_SUPERBLOCKS = 16
+
+
+def drawn_stream(seed):
+    rng = random.Random(seed)
+    words = [m.pkt_frame(0x7F, [1] * m.REFS)]
+    for index in range(DRAWN_SUPERBLOCKS):
+        sb_x = 10 + index % 101
+        sb_y = 10 + index // 101
+        for ref in range(m.REFS):
+            words.append(m.pkt_coloc_mv(ref, 1, rng.randint(-16, 16), rng.randint(-16, 16)))
+        words.append(m.pkt_superblock(sb_x, sb_y))
+        for ref in range(m.REFS):
+            words.append(m.pkt_final_mv(ref, rng.randint(-16, 16), rng.randint(-16, 16)))
+    return words
+
+
+def workload_segments():
+    return load_segments() + [drawn_stream(seed) for seed in range(1, DRAWN_SEEDS + 1)]
 
 
 def scenario_conflict():
@@ -219,7 +244,7 @@ def scenario_config():
 
 # segments after a reset of the core domain start from a cleared predictor
 SCENARIOS = {
-    "workload": (load_segments, ()),
+    "workload": (workload_segments, ()),
     "independent": (load_segments, ()),
     "conflict": (scenario_conflict, ()),
     "axi_order": (scenario_axi_order, ()),
@@ -241,18 +266,25 @@ def build(name):
     stream = []
     tiles = []
     ordinal = 0
+    first_drawn = len(load_segments()) if name == "workload" else None
     for index, segment in enumerate(maker()):
         mark = SEGMENT_MARK | index
         if index in reset_segments:
             mark |= SEGMENT_RESET
             predictor.reset()
         stream.append(mark)
+
+        # a drawn stream is always sent from its start, so each tile is listed once, at its first superblock
+        listed = set()
+        drawn = first_drawn is not None and index >= first_drawn
         for word in segment:
             stream.append(word)
             rows = predictor.apply(word)
             if m.packet_type(word) == m.PKT_SUPERBLOCK:
                 ordinal += 1
-                keys = sorted({m.tile_key(*tile) for tile in m.footprint_tiles(rows)})
+                keys = sorted({m.tile_key(*tile) for tile in m.footprint_tiles(rows)} - listed)
+                if drawn:
+                    listed.update(keys)
                 tiles.extend((ordinal, key) for key in keys)
     stream.append(STREAM_END)
     return stream, tiles

@@ -209,8 +209,10 @@ module rwp_tb;
   endtask
 
   // generated stream and footprint files
-  logic [63:0] stream_file [0:2047];
-  logic [31:0] tiles_file [0:32767];
+  localparam int STREAM_WORDS = 16384;
+  localparam int TILE_LINES = 524288;
+  logic [63:0] stream_file [0:STREAM_WORDS-1];
+  logic [31:0] tiles_file [0:TILE_LINES-1];
   int segment_first [int];
   int segment_last [int];
   int word_ordinal [int];
@@ -222,17 +224,17 @@ module rwp_tb;
     int index;
     int segment;
     int ordinal;
-    for (int i = 0; i < 2048; i++) begin
+    for (int i = 0; i < STREAM_WORDS; i++) begin
       stream_file[i] = STREAM_END;
     end
-    for (int i = 0; i < 32768; i++) begin
+    for (int i = 0; i < TILE_LINES; i++) begin
       tiles_file[i] = TILES_END;
     end
     $readmemh({"tests/cases/rwp_", test_name, "_stream.hex"}, stream_file);
     $readmemh({"tests/cases/rwp_", test_name, "_tiles.hex"}, tiles_file);
     segment = -1;
     ordinal = 0;
-    for (index = 0; index < 2048; index++) begin
+    for (index = 0; index < STREAM_WORDS; index++) begin
       if ($isunknown(stream_file[index]) || stream_file[index] == STREAM_END) begin
         break;
       end
@@ -251,7 +253,7 @@ module rwp_tb;
         end
       end
     end
-    for (index = 0; index < 32768; index++) begin
+    for (index = 0; index < TILE_LINES; index++) begin
       if ($isunknown(tiles_file[index]) || tiles_file[index] == TILES_END) begin
         break;
       end
@@ -752,6 +754,7 @@ module rwp_tb;
   int fetch_state [int];
   int fetch_region [int];
   realtime fetch_time [int];
+  longint beat_cycle [int];
   longint last_ar_cycle = 0;
   bit ar_waiting = 0;
   logic [39:0] ar_held_address;
@@ -967,9 +970,11 @@ module rwp_tb;
       end else if (axi_reads[index].error_kind != 0) begin
         error_count++;
         fetch_state[key] = 2;
+        beat_cycle.delete(key);
       end else begin
         ok_count++;
         fetch_state[key] = 1;
+        beat_cycle[key] = cycle;
       end
       fetch_region[key] = axi_reads[index].region;
       fetch_time[key] = $realtime;
@@ -1318,10 +1323,11 @@ module rwp_tb;
     end
   endtask
 
-  // merged reads of the workload. seed 0 is the fixed stream, and any other seed puts its candidate block
-  // at a random place in the resident window, with random x offsets
-  int read_seed = 0;
-  int seed_count = 8;
+  // seed 0 of the workload reads a fixed block under the fixed stream. every later seed sends a drawn
+  // stream of its own, and the ports read pairs of tiles that it has filled
+  localparam int DRAWN_SEGMENT = 17;
+  int seed_count = 41;
+  bit drawn_seeds = 0;
   int unsigned read_state = 1;
 
   function automatic int read_random(int range);
@@ -1331,42 +1337,67 @@ module rwp_tb;
     return int'(read_state % range);
   endfunction
 
-  function automatic void seeded_reads(int seed, int n, ref int block_tx, ref int block_ty);
-    int x;
-    int y;
-    if (seed == 0) begin
-      x = 16 * 4 + 1 + (n % 12);
-      y = 16 + (n % 32);
-    end else begin
-      if (n == 0) begin
-        block_tx = 2 + read_random(7);
-        block_ty = read_random(5);
-      end
-      x = 16 * block_tx + 1 + read_random(12);
-      y = 16 * block_ty + (n % 32);
-    end
+  function automatic void fixed_reads(int n);
+    int x = 16 * 4 + 1 + (n % 12);
+    int y = 16 + (n % 32);
     for (int p = 0; p < PORTS; p++) begin
       port_queue[p].push_back(make_read(0, 0, x + p, y, 1));
     end
   endfunction
 
+  // a tile and its right neighbour, both with their last beat between the two cycles
+  function automatic bit pair_filled(int key, longint oldest, longint newest);
+    int right;
+    if (key_tx(key) + 1 >= tiles_x(key_level(key))) begin
+      return 0;
+    end
+    right = key + (1 << 9);
+    if (!beat_cycle.exists(right)) begin
+      return 0;
+    end
+    return beat_cycle[key] >= oldest && beat_cycle[key] <= newest && beat_cycle[right] >= oldest &&
+           beat_cycle[right] <= newest;
+  endfunction
+
+  // the 16 rows of a pair whose last beats came 300 to 2,000 cycles ago, each row at one random x for
+  // the four ports. before any pair is that old the ports wait
+  int pair_misses = 0;
+
+  function automatic bit drawn_pair_reads();
+    int pairs [$];
+    int key;
+    foreach (beat_cycle[candidate]) begin
+      if (pair_filled(candidate, cycle - 2000, cycle - 300)) begin
+        pairs.push_back(candidate);
+      end
+    end
+    if (pairs.size() == 0) begin
+      pair_misses++;
+      return 0;
+    end
+    key = pairs[read_random(pairs.size())];
+    for (int row = 0; row < 16; row++) begin
+      int x = 16 * key_tx(key) + read_random(14);
+      for (int p = 0; p < PORTS; p++) begin
+        port_queue[p].push_back(make_read(key_ref(key), key_level(key), x + p, 16 * key_ty(key) + row));
+      end
+    end
+    return 1;
+  endfunction
+
   // keeps every port busy until feeding falls
   task automatic feed_reads(input int mode);
     int n = 0;
-    int seed = read_seed;
-    int block_tx = 4;
-    int block_ty = 1;
     while (feeding) begin
-      if (mode == 1 && seed != read_seed) begin
-        seed = read_seed;
-        read_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
-        n = 0;
-      end
       while (port_queue[0].size() < 8) begin
         if (mode == 1) begin
-          seeded_reads(seed, n, block_tx, block_ty);
+          fixed_reads(n);
         end else if (mode == 2) begin
           random_reads(0, 1, 1, 2, 9, 0, 5, 5, 3);
+        end else if (mode == 4) begin
+          if (!drawn_pair_reads()) begin
+            break;
+          end
         end else begin
           random_reads(2, 1, 0, 2, 9, 0, 5, 5, 3);
           random_reads(3, 1, 1, 18, 25, 0, 5, 13, 3, 8);
@@ -1375,6 +1406,104 @@ module rwp_tb;
       end
       @(posedge core_clk);
     end
+  endtask
+
+  // keeps at least 16 words of a drawn stream queued until feeding falls
+  int drawn_superblocks = 0;
+
+  task automatic feed_drawn_stream(input int seed);
+    int segment = DRAWN_SEGMENT + seed;
+    int next = segment_first[segment];
+    bit dry = 0;
+    drawn_superblocks = 0;
+    while (feeding) begin
+      while (stream_queue.size() < 16 && next <= segment_last[segment]) begin
+        stream_push(stream_file[next], word_ordinal.exists(next) ? word_ordinal[next] : 0);
+        if (stream_file[next][63:60] == PKT_SUPERBLOCK) begin
+          drawn_superblocks++;
+        end
+        next++;
+      end
+      if (stream_queue.size() < 16 && !dry) begin
+        fail($sformatf("seed %0d: the drawn stream ran dry", seed));
+        dry = 1;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // a CFG_READ sent ahead of the queued stream words
+  task automatic cfg_read_next(input int address, output logic [31:0] data);
+    stream_word_t item;
+    int number = read_sequence + count_queued_reads();
+    longint start = cycle;
+    item.word = pkt_cfg_read(address);
+    item.ordinal = 0;
+    stream_queue.push_front(item);
+    while (!read_answer.exists(number)) begin
+      @(posedge core_clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("no answer to CFG_READ of %h", address));
+        data = 'x;
+        return;
+      end
+    end
+    data = read_answer[number];
+  endtask
+
+  // one drawn seed from an empty cache: 1,200 cycles of warm-up, then 3,000 measured between the answers
+  // of two FILLS_DONE reads
+  task automatic drawn_seed(input int seed, output longint rows, output real per_tile);
+    longint done_cycle;
+    logic [31:0] done_start;
+    logic [31:0] done_end;
+    longint read_start;
+    longint rows_start;
+    longint beats_start;
+    longint noc_start;
+    int misses_start;
+    rows = 0;
+    per_tile = 0.0;
+    if (!segment_first.exists(DRAWN_SEGMENT + seed)) begin
+      fail($sformatf("seed %0d: no drawn stream in the case file", seed));
+      return;
+    end
+    wait_quiet(100);
+    invalidate(7'h7F, done_cycle);
+    wait_quiet(100);
+    allowed.delete();
+    beat_cycle.delete();
+    read_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
+    feeding = 1;
+    fork
+      feed_drawn_stream(seed);
+      feed_reads(4);
+    join_none
+    core_cycles(1200);
+
+    cfg_read_next(REG_FILLS_DONE, done_start);
+    read_start = cycle;
+    rows_start = responses_total;
+    beats_start = beats_total;
+    noc_start = noc_cycle;
+    misses_start = pair_misses;
+    core_cycles(3000);
+    cfg_read_next(REG_FILLS_DONE, done_end);
+    rows = (responses_total - rows_start) * 1000 / (cycle - read_start);
+    if (done_end <= done_start) begin
+      fail($sformatf("seed %0d: no tile installed in the measured window", seed));
+    end else begin
+      per_tile = real'(cycle - read_start) / real'(done_end - done_start);
+    end
+    $display("seed %0d: %0d read rows per 1000 cycles, %0.2f cycles per tile, %0d tiles in %0d cycles, read data channel busy %0d%%, %0d superblocks sent, %0d times no pair was ready",
+             seed, rows, per_tile, done_end - done_start, cycle - read_start,
+             (beats_total - beats_start) * 100 / (noc_cycle - noc_start), drawn_superblocks,
+             pair_misses - misses_start);
+
+    // the words still queued are dropped, and the next seed starts a frame of its own
+    feeding = 0;
+    stream_queue.delete();
+    wait_reads_idle();
   endtask
 
   // runs
@@ -1386,10 +1515,11 @@ module rwp_tb;
     longint rows_start;
     longint beats_start;
     longint noc_start;
-    longint worst_rows = -1;
-    real worst_tile = -1.0;
+    longint rows;
+    real per_tile;
+    longint worst_rows;
+    real worst_tile;
     int segment = 4;
-    int windows = merged ? seed_count : 1;
     string prefix = merged ? "" : "independent_";
     program_bases(0);
     send_segment_paced(0);
@@ -1406,7 +1536,6 @@ module rwp_tb;
     end
 
     lockstep = merged;
-    read_seed = 0;
     $display("FIGURE load_start_ns %0d", longint'($realtime));
     feeding = 1;
     fork
@@ -1417,49 +1546,32 @@ module rwp_tb;
     send_segment(3);
     cfg_read(REG_FILLS_DONE, done_start);
 
-    // each window queues seven superblocks at once and ends when the predictor answers the read behind them.
-    // the stream runs on to superblock 17 and then starts a new frame, whose windows have long been
-    // evicted, so every window installs new tiles at the full rate
-    for (int window = 0; window < windows; window++) begin
-      longint rows;
-      real per_tile;
-      read_seed = window;
-      read_start = cycle;
-      rows_start = responses_total;
-      beats_start = beats_total;
-      noc_start = noc_cycle;
-      repeat (7) begin
-        send_segment(segment);
-        segment = segment == 17 ? 1 : segment + 1;
-      end
-      cfg_read(REG_FILLS_DONE, done_end);
-      rows = (responses_total - rows_start) * 1000 / (cycle - read_start);
-      if (window == 0) begin
-        $display("FIGURE load_end_ns %0d", longint'($realtime));
-      end
-      if (done_end <= done_start) begin
-        fail($sformatf("seed %0d: no tile installed in the sustained fill window", window));
-        per_tile = 0.0;
-      end else begin
-        per_tile = real'(cycle - read_start) / real'(done_end - done_start);
-      end
-      $display("seed %0d: %0d read rows per 1000 cycles, %0.2f cycles per tile, %0d tiles in %0d cycles, read data channel busy %0d%%",
-               window, rows, per_tile, done_end - done_start, cycle - read_start,
-               (beats_total - beats_start) * 100 / (noc_cycle - noc_start));
-      if (worst_rows < 0 || rows < worst_rows) begin
-        worst_rows = rows;
-      end
-      if (per_tile > worst_tile) begin
-        worst_tile = per_tile;
-      end
-      done_start = done_end;
+    // seed 0 queues seven superblocks of the fixed stream at once and ends when the predictor answers the
+    // read behind them
+    read_start = cycle;
+    rows_start = responses_total;
+    beats_start = beats_total;
+    noc_start = noc_cycle;
+    repeat (7) begin
+      send_segment(segment);
+      segment++;
     end
+    cfg_read(REG_FILLS_DONE, done_end);
+    rows = (responses_total - rows_start) * 1000 / (cycle - read_start);
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    if (done_end <= done_start) begin
+      fail("seed 0: no tile installed in the sustained fill window");
+      per_tile = 0.0;
+    end else begin
+      per_tile = real'(cycle - read_start) / real'(done_end - done_start);
+    end
+    $display("seed 0: %0d read rows per 1000 cycles, %0.2f cycles per tile, %0d tiles in %0d cycles, read data channel busy %0d%%",
+             rows, per_tile, done_end - done_start, cycle - read_start,
+             (beats_total - beats_start) * 100 / (noc_cycle - noc_start));
+    worst_rows = rows;
+    worst_tile = per_tile;
     feeding = 0;
     wait_reads_idle();
-    lockstep = 0;
-    $display("FIGURE %sread_rows_per_kcycle %0d", prefix, worst_rows);
-    $display("FIGURE %sfill_cycles_per_tile %0.1f", prefix, worst_tile);
-    $display("max read latency %0d cycles, %0d fills", max_latency, ok_count);
     wait_quiet(300);
     check_counters(1);
 
@@ -1470,7 +1582,25 @@ module rwp_tb;
       $display("FIGURE idle_start_ns %0d", longint'($realtime));
       core_cycles(1200);
       $display("FIGURE idle_end_ns %0d", longint'($realtime));
+
+      // the drawn seeds follow the power windows
+      drawn_seeds = 1;
+      for (int seed = 1; seed < seed_count; seed++) begin
+        drawn_seed(seed, rows, per_tile);
+        if (rows < worst_rows) begin
+          worst_rows = rows;
+        end
+        if (per_tile > worst_tile) begin
+          worst_tile = per_tile;
+        end
+      end
+      wait_quiet(300);
+      check_counters(1);
     end
+    lockstep = 0;
+    $display("FIGURE %sread_rows_per_kcycle %0d", prefix, worst_rows);
+    $display("FIGURE %sfill_cycles_per_tile %0.2f", prefix, worst_tile);
+    $display("max read latency %0d cycles, %0d fills", max_latency, ok_count);
   endtask
 
   task automatic run_conflict();
@@ -2674,6 +2804,9 @@ module rwp_tb;
   // watchdog
   initial begin
     #(80us);
+    if (test_name == "workload") begin
+      #(320us);
+    end
     fail("watchdog: the run did not finish");
     finish_run();
   end
