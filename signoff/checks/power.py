@@ -12,8 +12,9 @@ IDLE_LIMIT_PCT = 15.0
 MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"]
 SCOPES = ["bench.dut"] + [f"bench.dut.{instance}" for instances in PARTITIONS.values() for instance in instances]
 
-# the bench itself may write no file, so this wrapper dumps the netlist's nets once the workload starts;
-# it runs from the revision's sources, where the bench finds its cases
+# the bench itself may write no file, so this wrapper dumps the netlist's nets from the start of the
+# workload to the end of its idle window, where the drawn seeds begin; it runs from the revision's
+# sources, where the bench finds its cases
 WRAPPER = """`timescale 1ns/1ps
 module power_dump;
   rwp_tb bench ();
@@ -21,7 +22,9 @@ module power_dump;
   initial begin
     wait (bench.feeding);
     $dumpfile("DUMPFILE");
-""" + "".join(f"    $dumpvars(1, {scope});\n" for scope in SCOPES) + """  end
+""" + "".join(f"    $dumpvars(1, {scope});\n" for scope in SCOPES) + """    wait (bench.drawn_seeds);
+    $dumpoff;
+  end
 endmodule
 """
 
