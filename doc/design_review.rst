@@ -9,9 +9,9 @@ the revised plan. R15 to R19 are faults that the message and pipeline models
 found in the protocol, and R20 to R22 faults that the first layout passes
 found in the floorplan and the timing plan. R23 to R25 are gaps in what
 release 1.0 delivered, found by reading its hand-off as an integrator does.
-R26 to R31 are faults found afterwards by driving the block at its ports, and
-by the bench runs written for them. R31 is not fixed: the read goal is listed
-as open. Each other fault below was fixed, and
+R26 to R32 are faults found afterwards by driving the block at its ports, and
+by the bench runs written for them. R31 and R32 are not fixed: both goals of
+the workload are listed as open. Each other fault below was fixed, and
 *Gumala-RWP specification* states the result. Bench runs are named as in its
 Verification section, ``make model`` runs the message and pipeline models,
 and physical items are covered by the flow's runs. The counterexamples of the
@@ -376,3 +376,13 @@ yet run them as directed tests.
        worst, and the read goal is listed as open in the sign-off's pending
        list with its cause.
      - the workload run, run record *Throughput over several read seeds*
+   * - R32
+     - The workload run sent one candidate stream. Other streams of the same
+       description, with random vectors of all seven references, gave read
+       figures down to 3,860 rows per 1,000 cycles and fill figures up to
+       10.01 cycles per tile.
+     - medium
+     - Not fixed. The workload run measures 40 drawn streams beside the fixed
+       one and reports the worst, and both goals are listed as open in the
+       sign-off's pending list with their cause.
+     - the workload run, run record *Throughput over drawn candidate streams*

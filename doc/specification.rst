@@ -568,14 +568,20 @@ ports, so each forced row costs up to four rows. The fill-wait rule (see Bank
 arbitration and the fill-wait bound) keeps forced rows few, because a row
 that finds its bank busy waits in the pool while the pool has room.
 
-The workload run warms up once and then measures eight read seeds, each over
-a window of seven superblocks, and prints the worst of each figure. Seed 0
-reads a fixed stream, and every other seed places the two-by-two tile block
-that the ports read at a random position in the resident window. The read
-goal is not met. Six of the eight seeds lose more than 40 rows per 1,000
-cycles, and the fill goal is met at every seed with no margin. The figures
-below are those of the run record *Throughput over several read seeds*, from
-the simulator.
+The workload run measures 41 seeds and prints the worst of each figure.
+Seed 0 sends a fixed candidate stream and reads a fixed block of reference 0.
+Each of seeds 1 to 40 starts from an invalidated cache and sends a stream of
+its own: a frame of all seven references at distance 1 and superblocks in
+raster order from column 10 of row 10, each with a collocated vector
+(d_col 1) and a final vector of every reference, whose components are drawn
+from -16 to 16. At least 16 stream words are queued at any time. The four
+ports read the 16 rows of a pair of adjacent tiles whose last beat came 300
+to 2,000 cycles before, at x offsets 0 to 3 from one another. Each drawn
+seed warms up for 1,200 cycles and is measured between the answers of two
+FILLS_DONE reads, the second sent 3,000 cycles after the first answer.
+
+Neither goal is met. The figures below are those of the run record
+*Throughput over drawn candidate streams*, from the simulator at A0.
 
 .. list-table::
    :header-rows: 1
@@ -583,34 +589,40 @@ the simulator.
 
    * - Figure printed by the bench
      - Goal
-     - Measured (worst, range of 8 seeds)
+     - Measured (worst, range of the 40 drawn streams)
      - Met
    * - read_rows_per_kcycle (workload)
      - at least 3,960
-     - 3,872 (3,872 to 3,966)
+     - 3,860 (3,860 to 4,000, 32 streams below the goal)
      - no
    * - fill_cycles_per_tile (workload)
      - at most 10.0
-     - 10.0 (9.59 to 10.00)
-     - yes
+     - 10.01 (9.60 to 10.01, one stream above the goal)
+     - no
    * - independent_read_rows_per_kcycle
      - reported
      - 3,953 (one seed)
      -
    * - independent_fill_cycles_per_tile
      - reported
-     - 10.0 (one seed)
+     - 10.00 (one seed)
      -
+
+B0 leaves the read and fill paths as they are. Its bench gives 3,857 to
+3,997 rows and 9.57 to 9.98 cycles per tile, because each drawn seed starts
+at another phase of noc_clk against core_clk, and that phase moves a seed's
+figures by up to 0.3 cycles per tile and 81 rows.
 
 Every lost row is a cycle in which a forced fill row takes a bank that the
 merged reads hold. The reads hold one bank in each of two slices for 16 cycles
 at a time, so a tile that lands in such a bank fills the pool, and its rows
-are forced by the full pool or at the 32-cycle limit. Seeds whose block lies
-in the slices that receive most fills lose the most. The same full pools hold
-the reorder slots while the fill engine waits for pool credits, which sets the
-fill figure. Three changes were tried in simulation (hiding the victim of a
-bank that reads hold, a 64-cycle limit, a pool of 24 rows), and none met the
-read goal at every seed, so the goal is listed as open.
+are forced by the full pool or at the 32-cycle limit. The same full pools
+set the fill figure: the fill engine waits for pool credits while the
+reorder slots stay held, so the read data channel idles for up to 5% of a
+window. A 64-cycle limit, a pool of 24 rows and both together were tried in
+simulation, and none met the read goal at every stream. The 24-row pool met
+the fill goal, but its cells do not fit the slice's outline, so both goals
+are listed as open.
 
 Invalidation
 ============
@@ -1276,7 +1288,7 @@ reset and asserts that no beat arrives without a request.
    * - workload
      - four ports every cycle on horizontally adjacent candidates that read the
        same rows, with fills in parallel, then an idle window with both clocks
-       running
+       running, then 40 drawn candidate streams (see Throughput)
    * - independent
      - four independent ports with bank conflicts
    * - conflict

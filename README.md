@@ -45,14 +45,18 @@ Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
 - Every project check passed on both revisions (`make checks`,
   `make b0-checks`), and every level and B0 level is proved equal to its RTL.
 
-**The read goal of the workload is not met.** The workload run measures
-eight read seeds and reports the worst: 3,872 read rows per 1,000 cycles
-against at least 3,960, at 3,872 to 3,966 over the seeds. Every lost row is
-a fill row forced into a bank that the merged reads hold. The fill goal is
-met with no margin (10.0 cycles per tile at the worst seed, 9.59 to 10.00).
-The miss stands in `signoff/pending` with its cause, and three changes tried
-in simulation did not meet the goal at every seed
-(`runs/throughput_seeds.rst`).
+**Neither throughput goal of the workload is met.** The workload run
+measures a fixed candidate stream and 40 drawn streams, and reports the
+worst of each figure. At A0 the drawn streams give 3,860 to 4,000 read rows
+per 1,000 cycles against at least 3,960 (32 streams below the goal), and 9.60
+to 10.01 cycles per installed tile against at most 10.0 (one stream above).
+Every lost row is a fill row forced into a bank that the merged reads hold,
+and the same full slice pools hold the reorder slots while the fill engine
+waits for credits. Both misses stand in `signoff/pending` with their cause.
+A 64-cycle wait limit, a 24-row pool and both together were tried in
+simulation, and none met the read goal at every stream; the 24-row pool met
+the fill goal but does not fit the slice's outline
+(`runs/throughput_drawn_streams.rst`).
 
 **Release 1.0 is made**: the design and record of commit 6b90f94, signed off
 on all five configurations with the release bars (`runs/release.rst`).
@@ -86,8 +90,8 @@ B0 columns are given where B0 changes the level; B0's slice is A0's.
 | Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +6.0 ps | +7.0 ps | +6.0 ps | +7.0 ps | yes |
 | Flat timing across the hierarchy, both modes | 0 ps | | | setup +12.6 ps (SS), hold +6.7 ps (FF) | | setup +12.6 ps (SS), hold +6.7 ps (FF) | yes |
 | Core skew across the hierarchy | at most 120 ps | | | 99.0 ps (SS), 53.8 ps (FF) | | 99.0 ps (SS), 53.8 ps (FF) | yes |
-| Read rows per 1,000 cycles (workload, worst of 8 seeds) | at least 3,960 | | | 3,872 (3,872 to 3,966) | | 3,872 (bench) | no |
-| Core cycles per installed tile (workload, worst of 8 seeds) | at most 10.0 | | | 10.0 (9.59 to 10.00) | | 10.0 (bench) | yes |
+| Read rows per 1,000 cycles (workload, worst of 41 seeds; range of the 40 drawn streams) | at least 3,960 | | | 3,860 (3,860 to 4,000) | | 3,857 (3,857 to 3,997) | no |
+| Core cycles per installed tile (workload, worst of 41 seeds; range of the 40 drawn streams) | at most 10.0 | | | 10.01 (9.60 to 10.01) | | 9.98 (9.57 to 9.98) | no (A0) |
 | Die area (outline goal) | 34,390 / 8,430 / 217,900 um2 | 34,180 | 8,426 | 217,804 | A0's | A0's | yes |
 | Standard-cell utilization of the free core (floorplan check) | 61 to 64% / 64 to 67% | 63.1% | 65.8% | (top: 25.8% in the flow) | 65.8% | (A0's) | yes |
 | SLVT cells | at most 35% | 23.3% | 4.3% | 14.0% | 4.3% | 14.0% | yes |
