@@ -13,8 +13,8 @@ MACROS = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"]
 SCOPES = ["bench.dut"] + [f"bench.dut.{instance}" for instances in PARTITIONS.values() for instance in instances]
 
 # the bench itself may write no file, so this wrapper dumps the netlist's nets from the start of the
-# workload to the end of its idle window, where the drawn seeds begin; it runs from the revision's
-# sources, where the bench finds its cases
+# workload to the end of its idle window; it runs from the revision's sources, where the bench finds its
+# cases. only seed 0 runs, since the power windows lie in it and the drawn seeds take hours on netlists
 WRAPPER = """`timescale 1ns/1ps
 module power_dump;
   rwp_tb bench ();
@@ -39,7 +39,7 @@ def simulate(revision, folder, timeout, threads):
         raise FileNotFoundError(f"no {', '.join(missing)}")
     (folder / "power_dump.sv").write_text(WRAPPER.replace("DUMPFILE", str(folder / "activity.vcd")))
     files = rtl + cell_models(revision.out, sources) + netlists + bench + [folder / "power_dump.sv"]
-    (folder / "files.f").write_text("+test=workload\n" + "\n".join(map(str, files)) + "\n")
+    (folder / "files.f").write_text("+test=workload\n+seeds=1\n" + "\n".join(map(str, files)) + "\n")
     log = folder / "workload.log"
     (folder / "activity.vcd").unlink(missing_ok=True)
     with open(log, "w") as stream:
