@@ -120,3 +120,25 @@ about 190 us. The idle-power check now stops its dump where the drawn seeds
 begin, since a dump of the whole run would reach about 30 GB. A missing
 drawn stream (``+seeds=42``) and a stream of 10 superblocks each failed the
 run, as they should.
+
+Sign-off
+--------
+
+The top's full sign-off run from commit a4b137c, on the layouts of commit
+3f0a441 at six jobs, took 9,690 s and ended as follows.
+
+::
+
+  PASS  gatesim      24 of 24 items passed, 1259 s
+  OPEN  mutants      1 of 2 items passed, 2527 s
+  OPEN  goals        1 of 3 items passed, 0 s
+          fail bench_read_rows_per_kcycle: 3860 (at least 3960) [open: ...]
+          fail bench_fill_cycles_per_tile: 10.01 (at most 10) [open: ...]
+  SIGNOFF OPEN rwp_top (not signed off): 27 passed; open: mutants, goals
+
+The gate-level runs of the longer workload passed from every start state.
+Every other figure is that of the previous run: setup +17.2 ps at SS, hold
++7.0 ps at FF and 481.7 mW, because the full-load window is still seed 0's.
+The mutant draw caught the same 25 of 30, with the same five survivors.
+``make checks`` passed, with idle power at 5.5% of full load, and
+``make b0-checks`` passed, with B0's idle power at 5.7%.

@@ -34,10 +34,11 @@ on the new layouts, so none is left unused.
 Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
 
 - SIGNOFF PASS at rwp_slice (28 checks), rwp_pred (28) and rwp_pred_b0 (29).
-- rwp_top: SIGNOFF OPEN from the committed tree, 27 checks passed. The
-  read goal is open, and the mutant draw over all modules caught 25 of 30
-  against a bar of 26; both stand in `signoff/pending`. The five survivors
-  change no output (specification, Verification).
+- rwp_top: SIGNOFF OPEN, 27 checks passed, in the run from commit a4b137c
+  with the workload of 40 drawn candidate streams. Both goals of the
+  workload are open, and the mutant draw over all modules caught 25 of 30
+  against a bar of 26; all three stand in `signoff/pending`. The five
+  survivors change no output (specification, Verification).
 - rwp_top_b0: SIGNOFF OPEN, 28 checks passed (frozen among them), with
   the same two rows open: the read goal and the mutant draw (25 of 30, the
   same five survivors). Setup +17.3 ps at SS, hold +7.0 ps at FF, supply
@@ -96,7 +97,7 @@ B0 columns are given where B0 changes the level; B0's slice is A0's.
 | Standard-cell utilization of the free core (floorplan check) | 61 to 64% / 64 to 67% | 63.1% | 65.8% | (top: 25.8% in the flow) | 65.8% | (A0's) | yes |
 | SLVT cells | at most 35% | 23.3% | 4.3% | 14.0% | 4.3% | 14.0% | yes |
 | Plain top channels | at most 12 um | | | 4.32 um | | 4.32 um | yes |
-| Idle over full-load standard-cell power (TT, flat) | at most 15% | | | 5.5% | | 5.5% | yes |
+| Idle over full-load standard-cell power (TT, flat) | at most 15% | | | 5.5% | | 5.7% | yes |
 | Spare cells | at least 2% of cell area | 2.21% | 2.51% | 2.11% | 2.51% | 2.11% | yes |
 | Farthest instance from a spare kit | 20 um | 10.2 um | 10.0 um | 17.3 um | 10.0 um | 17.3 um | yes |
 | Scan shift (project check) | every chain shifts, with every scan flop | pass | pass | pass | pass | pass, with B0's 5 spare flops in chains 16 and 17 | yes |
@@ -109,7 +110,7 @@ B0 columns are given where B0 changes the level; B0's slice is A0's.
 | Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 30, 19 | 30, 19 | 25, 14 | 29, 19 | 25, 14 | no (top: 5 survivors that change no output) |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
 | Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,852 | 68,539 | 20,606 | 68,337 | estimates |
-| Sign-off | SIGNOFF PASS | PASS | PASS | OPEN (27 passed; mutants, read goal pending) | PASS | OPEN (28 passed; mutants, read goal pending) | no |
+| Sign-off | SIGNOFF PASS | PASS | PASS | OPEN (27 passed; mutants, both workload goals pending) | PASS | OPEN (28 passed; mutants, read goal pending) | no |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
 (`runs/banks.rst`), so the block holds 34 SRAM macros. The locked limits'
