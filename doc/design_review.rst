@@ -372,10 +372,11 @@ yet run them as directed tests.
        3 rows. At other seeds of the same workload the read figure fell to
        3,872 rows per 1,000 cycles.
      - medium
-     - Not fixed. The workload run measures eight seeds and reports the
-       worst, and the read goal is listed as open in the sign-off's pending
-       list with its cause.
-     - the workload run, run record *Throughput over several read seeds*
+     - Not fixed. The workload run reports the worst of its seeds, which
+       now vary the read block and the candidate stream (R32), and the read
+       goal is listed as open in the sign-off's pending list with its cause.
+     - the workload run, run records *Throughput over several read seeds*
+       and *Throughput over drawn candidate streams*
    * - R32
      - The workload run sent one candidate stream. Other streams of the same
        description, with random vectors of all seven references, gave read
