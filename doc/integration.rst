@@ -16,9 +16,8 @@ both revisions were laid out again from it at commit 3f0a441. On those
 layouts the sign-off command gave SIGNOFF PASS at rwp_slice, rwp_pred and
 rwp_pred_b0. The top's run gave SIGNOFF OPEN: every check passed but its
 mutant draw, whose five survivors change no output, and the two throughput
-goals of the workload, all on the pending list. The B0 top's last run, made
-before the workload measured 40 drawn candidate streams, gave SIGNOFF OPEN
-on its mutant draw and read goal. Release 1.0 (commit 6b90f94) predates the
+goals of the workload, all on the pending list. The B0 top's run gave
+SIGNOFF OPEN on its mutant draw and read goal. Release 1.0 (commit 6b90f94) predates the
 repairs. The README gives the figures and what is open.
 
 Levels and views

@@ -142,3 +142,15 @@ Every other figure is that of the previous run: setup +17.2 ps at SS, hold
 The mutant draw caught the same 25 of 30, with the same five survivors.
 ``make checks`` passed, with idle power at 5.5% of full load, and
 ``make b0-checks`` passed, with B0's idle power at 5.7%.
+
+The B0 top's full run from commit 1ceaec0 took 8,100 s and ended
+SIGNOFF OPEN with 28 checks passed, frozen among them. Only the read goal
+(3,857) and the mutant draw (25 of 30, the same five survivors) are open,
+since B0's worst fill figure is 9.98. Setup +17.3 ps, hold +7.0 ps and
+481.7 mW are those of its previous run.
+
+::
+
+  OPEN  goals        2 of 3 items passed, 0 s
+          fail bench_read_rows_per_kcycle: 3857 (at least 3960) [open: ...]
+  SIGNOFF OPEN rwp_top_b0 (not signed off): 28 passed; open: mutants, goals

@@ -39,11 +39,12 @@ Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
   workload are open, and the mutant draw over all modules caught 25 of 30
   against a bar of 26; all three stand in `signoff/pending`. The five
   survivors change no output (specification, Verification).
-- rwp_top_b0: SIGNOFF OPEN, 28 checks passed (frozen among them), in its
-  last full run, which predates the drawn streams, with the read goal and
-  the mutant draw open (25 of 30, the same five survivors). Setup +17.3 ps
-  at SS, hold +7.0 ps at FF, supply drop 1.64% on VDD and 1.59% on VSS,
-  DRC and LVS clean.
+- rwp_top_b0: SIGNOFF OPEN, 28 checks passed (frozen among them), in the
+  run from commit 1ceaec0 with the drawn streams. The read goal and the
+  mutant draw are open (25 of 30, the same five survivors); B0's fill
+  figure, 9.98 cycles per tile at worst, meets its goal. Setup +17.3 ps at
+  SS, hold +7.0 ps at FF, supply drop 1.64% on VDD and 1.59% on VSS, DRC
+  and LVS clean.
 - Every project check passed on both revisions (`make checks`,
   `make b0-checks`), and every level and B0 level is proved equal to its RTL.
 
