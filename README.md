@@ -56,6 +56,9 @@ to 10.01 cycles per installed tile against at most 10.0 (one stream above).
 Every lost row is a fill row forced into a bank that the merged reads hold,
 and the same full slice pools hold the reorder slots while the fill engine
 waits for credits. Both misses stand in `signoff/pending` with their cause.
+B0, whose read and fill paths are A0's, gives 3,857 to 3,997 rows and 9.57
+to 9.98 cycles per tile, because the phase of noc_clk at which a seed
+starts moves its figures by up to 81 rows and 0.3 cycles per tile.
 A 64-cycle wait limit, a 24-row pool and both together were tried in
 simulation, and none met the read goal at every stream; the 24-row pool met
 the fill goal but does not fit the slice's outline
