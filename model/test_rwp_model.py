@@ -232,7 +232,16 @@ def test_scores_add_halve_and_saturate():
 def test_scenarios_build(name):
     stream, tiles = rwp_cases.build(name)
     assert stream[-1] == rwp_cases.STREAM_END
-    assert all(key < (1 << 22) and ordinal < 1023 for ordinal, key in tiles)
+    assert all(key < (1 << 22) and ordinal < rwp_cases.TILES_MARK - 1 for ordinal, key in tiles)
+    assert rwp_cases.read_tile_lines(rwp_cases.tile_lines(tiles)) == tiles
+
+
+def test_tile_lines_runs():
+    tiles = [(1, 5), (1, 6), (1, 7), (1, 9), (2, 10)] + [(3, k) for k in range(600)]
+    lines = rwp_cases.tile_lines(tiles)
+    assert lines[:4] == [rwp_cases.TILES_MARK | 1, (2 << 22) | 5, 9, rwp_cases.TILES_MARK | 2]
+    assert lines[6:] == [(511 << 22) | 0, (87 << 22) | 512]
+    assert rwp_cases.read_tile_lines(lines) == tiles
 
 
 def test_pending_scores_windows_disjoint():
