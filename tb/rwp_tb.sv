@@ -19,9 +19,30 @@ module rwp_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // a stopped noc_clk stays low and restarts in its old phase
+  // a stopped noc_clk stays low and restarts in its old phase. a drawn phase holds it low until its next
+  // rising edge comes noc_phase_ns after a rising edge of core_clk
+  real noc_phase_ns = -1.0;
+  real core_rise_time = 0.0;
+  real core_rise_period = 0.0;
+
+  always @(posedge core_clk) begin
+    core_rise_period = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
   initial begin
-    forever #(noc_period_ns / 2.0) noc_clk = !noc_clk && !noc_clock_stopped;
+    forever begin
+      #(noc_period_ns / 2.0) noc_clk = !noc_clk && !noc_clock_stopped;
+      if (!noc_clk && noc_phase_ns >= 0.0) begin
+        real rise;
+        rise = core_rise_time + noc_phase_ns;
+        while (rise < $realtime + noc_period_ns / 2.0) begin
+          rise += core_rise_period;
+        end
+        #(rise - $realtime - noc_period_ns / 2.0);
+        noc_phase_ns = -1.0;
+      end
+    end
   end
 
   // design ports
@@ -209,13 +230,14 @@ module rwp_tb;
   endtask
 
   // generated stream and footprint files
-  localparam int STREAM_WORDS = 16384;
+  localparam int STREAM_WORDS = 65536;
   localparam int TILE_LINES = 524288;
   logic [63:0] stream_file [0:STREAM_WORDS-1];
   logic [31:0] tiles_file [0:TILE_LINES-1];
   int segment_first [int];
   int segment_last [int];
   int word_ordinal [int];
+  int tile_keys [$];
   int ordinal_first [int];
   int ordinal_last [int];
   bit allowed [int];
@@ -253,15 +275,30 @@ module rwp_tb;
         end
       end
     end
+    // a footprint line marks a superblock (bit 31, its ordinal below) or holds a run of keys: the count
+    // less one in bits 30:22 and the first key in bits 21:0
+    ordinal = -1;
     for (index = 0; index < TILE_LINES; index++) begin
       if ($isunknown(tiles_file[index]) || tiles_file[index] == TILES_END) begin
         break;
       end
-      ordinal = int'(tiles_file[index][31:22]);
-      if (!ordinal_first.exists(ordinal)) begin
-        ordinal_first[ordinal] = index;
+      if (tiles_file[index][31]) begin
+        ordinal = int'(tiles_file[index][30:0]);
+        continue;
       end
-      ordinal_last[ordinal] = index;
+      if (ordinal < 0) begin
+        fail("footprint file has a run before its first superblock mark");
+      end
+      for (int k = 0; k <= int'(tiles_file[index][30:22]); k++) begin
+        if (!ordinal_first.exists(ordinal)) begin
+          ordinal_first[ordinal] = tile_keys.size();
+        end
+        ordinal_last[ordinal] = tile_keys.size();
+        tile_keys.push_back(int'(tiles_file[index][21:0]) + k);
+      end
+    end
+    if (index == TILE_LINES) begin
+      fail("footprint file has no end mark within its lines");
     end
   endtask
 
@@ -270,7 +307,7 @@ module rwp_tb;
       return;
     end
     for (int i = ordinal_first[ordinal]; i <= ordinal_last[ordinal]; i++) begin
-      allowed[int'(tiles_file[i][21:0])] = 1;
+      allowed[tile_keys[i]] = 1;
     end
   endfunction
 
@@ -1194,7 +1231,7 @@ module rwp_tb;
         continue;
       end
       for (int t = ordinal_first[ordinal]; t <= ordinal_last[ordinal]; t++) begin
-        int key = int'(tiles_file[t][21:0]);
+        int key = tile_keys[t];
         if (key_ref(key) == ref_index && !seen.exists(key)) begin
           seen[key] = 1;
           keys.push_back(key);
@@ -1323,12 +1360,28 @@ module rwp_tb;
     end
   endtask
 
-  // seed 0 of the workload reads a fixed block under the fixed stream. every later seed sends a drawn
-  // stream of its own, and the ports read pairs of tiles that it has filled
+  // seed 0 of the workload reads a fixed block under the fixed stream. every later seed draws a phase of
+  // noc_clk against core_clk, sends a drawn stream of its own, and the ports read pairs of tiles that it
+  // has filled. the case file holds the streams of seeds first_seed to first_seed + seed_count - 2 from
+  // segment 18 on
   localparam int DRAWN_SEGMENT = 17;
-  int seed_count = 41;
+  int seed_count = 201;
+  int first_seed = 1;
   bit drawn_seeds = 0;
   int unsigned read_state = 1;
+
+  // the figures that the specification states for every seed of this workload; a seed beyond either fails
+  int read_floor = 3500;
+  real fill_ceiling = 10.6;
+
+  task automatic check_stated(input int seed, input longint rows, input real per_tile);
+    if (rows < read_floor) begin
+      fail($sformatf("seed %0d: %0d read rows per 1000 cycles, below the stated %0d", seed, rows, read_floor));
+    end
+    if (per_tile > fill_ceiling) begin
+      fail($sformatf("seed %0d: %0.2f cycles per tile, above the stated %0.2f", seed, per_tile, fill_ceiling));
+    end
+  endtask
 
   function automatic int read_random(int range);
     read_state ^= read_state << 13;
@@ -1411,8 +1464,9 @@ module rwp_tb;
   // keeps at least 16 words of a drawn stream queued until feeding falls
   int drawn_superblocks = 0;
 
-  task automatic feed_drawn_stream(input int seed);
-    int segment = DRAWN_SEGMENT + seed;
+  task automatic feed_drawn_stream(input int number);
+    int seed = first_seed + number - 1;
+    int segment = DRAWN_SEGMENT + number;
     int next = segment_first[segment];
     bit dry = 0;
     drawn_superblocks = 0;
@@ -1453,7 +1507,9 @@ module rwp_tb;
 
   // one drawn seed from an empty cache: 1,200 cycles of warm-up, then 3,000 measured between the answers
   // of two FILLS_DONE reads
-  task automatic drawn_seed(input int seed, output longint rows, output real per_tile);
+  task automatic drawn_seed(input int number, output longint rows, output real per_tile);
+    int seed = first_seed + number - 1;
+    int phase_ps;
     longint done_cycle;
     logic [31:0] done_start;
     logic [31:0] done_end;
@@ -1464,7 +1520,7 @@ module rwp_tb;
     int misses_start;
     rows = 0;
     per_tile = 0.0;
-    if (!segment_first.exists(DRAWN_SEGMENT + seed)) begin
+    if (!segment_first.exists(DRAWN_SEGMENT + number)) begin
       fail($sformatf("seed %0d: no drawn stream in the case file", seed));
       return;
     end
@@ -1474,9 +1530,17 @@ module rwp_tb;
     allowed.delete();
     beat_cycle.delete();
     read_state = 32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15;
+
+    // the next rising edge of noc_clk comes 0 to 999 thousandths of a core period after one of core_clk
+    phase_ps = int'(core_rise_period * 1000.0 * read_random(1000) / 1000.0);
+    noc_phase_ns = phase_ps / 1000.0;
+    while (noc_phase_ns >= 0.0) begin
+      @(posedge core_clk);
+    end
+    @(posedge core_clk);
     feeding = 1;
     fork
-      feed_drawn_stream(seed);
+      feed_drawn_stream(number);
       feed_reads(4);
     join_none
     core_cycles(1200);
@@ -1495,10 +1559,11 @@ module rwp_tb;
     end else begin
       per_tile = real'(cycle - read_start) / real'(done_end - done_start);
     end
-    $display("seed %0d: %0d read rows per 1000 cycles, %0.2f cycles per tile, %0d tiles in %0d cycles, read data channel busy %0d%%, %0d superblocks sent, %0d times no pair was ready",
+    $display("seed %0d: %0d read rows per 1000 cycles, %0.2f cycles per tile, %0d tiles in %0d cycles, read data channel busy %0d%%, %0d superblocks sent, %0d times no pair was ready, noc phase %0d ps",
              seed, rows, per_tile, done_end - done_start, cycle - read_start,
              (beats_total - beats_start) * 100 / (noc_cycle - noc_start), drawn_superblocks,
-             pair_misses - misses_start);
+             pair_misses - misses_start, phase_ps);
+    check_stated(seed, rows, per_tile);
 
     // the words still queued are dropped, and the next seed starts a frame of its own
     feeding = 0;
@@ -1568,6 +1633,9 @@ module rwp_tb;
     $display("seed 0: %0d read rows per 1000 cycles, %0.2f cycles per tile, %0d tiles in %0d cycles, read data channel busy %0d%%",
              rows, per_tile, done_end - done_start, cycle - read_start,
              (beats_total - beats_start) * 100 / (noc_cycle - noc_start));
+    if (merged) begin
+      check_stated(0, rows, per_tile);
+    end
     worst_rows = rows;
     worst_tile = per_tile;
     feeding = 0;
@@ -1585,8 +1653,8 @@ module rwp_tb;
 
       // the drawn seeds follow the power windows
       drawn_seeds = 1;
-      for (int seed = 1; seed < seed_count; seed++) begin
-        drawn_seed(seed, rows, per_tile);
+      for (int number = 1; number < seed_count; number++) begin
+        drawn_seed(number, rows, per_tile);
         if (rows < worst_rows) begin
           worst_rows = rows;
         end
@@ -2804,8 +2872,9 @@ module rwp_tb;
   // watchdog
   initial begin
     #(80us);
+    // a drawn seed takes under 5 us
     if (test_name == "workload") begin
-      #(320us);
+      #(seed_count * 5us);
     end
     fail("watchdog: the run did not finish");
     finish_run();
@@ -2816,6 +2885,9 @@ module rwp_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     void'($value$plusargs("seeds=%d", seed_count));
+    void'($value$plusargs("first_seed=%d", first_seed));
+    void'($value$plusargs("read_floor=%d", read_floor));
+    void'($value$plusargs("fill_ceiling=%f", fill_ceiling));
     void'($urandom(test_name.len() * 7919 + 17));
     load_cases();
     start_run();
