@@ -1,7 +1,7 @@
 include = "signoff/rwp_top.limits.toml"
 design = "design.json"
-# the longer reset and workload runs of the bench take hours on the gate-level netlists
-patience = 3
+# the reset runs and the workload run of 201 seeds (about 930 us) take hours on the gate-level netlists
+patience = 6
 
 [files]
 synth = "build/rwp_top/synth.v"
