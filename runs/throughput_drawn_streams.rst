@@ -1,6 +1,12 @@
 Throughput over drawn candidate streams
 =======================================
 
+The figures stated for the workload, and the listing of both goals as missed
+at both revisions, now come from the run record *Throughput bound over drawn
+streams and clock phases*: the extremes below are those of 40 streams at one
+clock phase each, and B0's fill figure below is one such sample of the paths
+that miss at A0.
+
 The workload run measured eight read seeds over one candidate stream and
 gave 3,872 read rows per 1,000 cycles and 10.0 cycles per tile at worst,
 with the fill goal met at every seed. The candidate stream is part of the
