@@ -9,8 +9,8 @@ the revised plan. R15 to R19 are faults that the message and pipeline models
 found in the protocol, and R20 to R22 faults that the first layout passes
 found in the floorplan and the timing plan. R23 to R25 are gaps in what
 release 1.0 delivered, found by reading its hand-off as an integrator does.
-R26 to R32 are faults found afterwards by driving the block at its ports, and
-by the bench runs written for them. R31 and R32 are not fixed: both goals of
+R26 to R33 are faults found afterwards by driving the block at its ports, and
+by the bench runs written for them. R31 to R33 are not fixed: both goals of
 the workload are listed as open. Each other fault below was fixed, and
 *Gumala-RWP specification* states the result. Bench runs are named as in its
 Verification section, ``make model`` runs the message and pipeline models,
@@ -383,7 +383,21 @@ yet run them as directed tests.
        figures down to 3,860 rows per 1,000 cycles and fill figures up to
        10.01 cycles per tile.
      - medium
-     - Not fixed. The workload run measures 40 drawn streams beside the fixed
-       one and reports the worst, and both goals are listed as open in the
-       sign-off's pending list with their cause.
+     - Not fixed. The workload run measures drawn streams beside the fixed
+       one and reports the worst (R33), and both goals are listed as open in
+       the sign-off's pending list with their cause.
      - the workload run, run record *Throughput over drawn candidate streams*
+   * - R33
+     - The listed figures were the extremes of 40 streams at one clock phase
+       each. Over 200 streams with the phase of noc_clk against core_clk
+       drawn as well, the read figure fell to 3,816 rows and the fill figure
+       rose to 10.09 cycles per tile, and B0's fill figure, listed as met,
+       came from the same read and fill paths as A0's miss.
+     - medium
+     - Not fixed. Each drawn seed draws its clock phase, the run measures 200
+       drawn seeds and fails any seed below 3,500 rows or above 10.6 cycles
+       per tile, the figures stated for every stream, 119 rows and 0.21
+       cycles beyond the worst of 25,000 seeds. Both goals are listed as
+       missed at both revisions.
+     - the workload run, run record *Throughput bound over drawn streams and
+       clock phases*

@@ -14,11 +14,15 @@ The block's RTL holds five repairs made after release 1.0 (the duplicate
 filter, the written flags, and the reset crossings of the fill path), and
 both revisions were laid out again from it at commit 3f0a441. On those
 layouts the sign-off command gave SIGNOFF PASS at rwp_slice, rwp_pred and
-rwp_pred_b0. The top's run gave SIGNOFF OPEN: every check passed but its
-mutant draw, whose five survivors change no output, and the two throughput
-goals of the workload, all on the pending list. The B0 top's run gave
-SIGNOFF OPEN on its mutant draw and read goal. Release 1.0 (commit 6b90f94) predates the
-repairs. The README gives the figures and what is open.
+rwp_pred_b0. The top's run and the B0 top's run each gave SIGNOFF OPEN:
+every check passed but the mutant draw, whose five survivors change no
+output, and the two throughput goals of the workload, all on the pending
+list. Neither goal is met at either revision: on every stream of the
+workload the block gives at least 3,500 read rows per 1,000 cycles (goal
+3,960) and at most 10.6 core cycles per installed tile (goal 10.0), figures
+stated with a margin over the worst of 25,000 drawn streams and clock phases
+(*Gumala-RWP specification*, Throughput). Release 1.0 (commit 6b90f94)
+predates the repairs. The README gives the figures and what is open.
 
 Levels and views
 ================

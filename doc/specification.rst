@@ -568,61 +568,77 @@ ports, so each forced row costs up to four rows. The fill-wait rule (see Bank
 arbitration and the fill-wait bound) keeps forced rows few, because a row
 that finds its bank busy waits in the pool while the pool has room.
 
-The workload run measures 41 seeds and prints the worst of each figure.
+The workload run measures 201 seeds and prints the worst of each figure.
 Seed 0 sends a fixed candidate stream and reads a fixed block of reference 0.
-Each of seeds 1 to 40 starts from an invalidated cache and sends a stream of
-its own: a frame of all seven references at distance 1 and superblocks in
-raster order from column 10 of row 10, each with a collocated vector
-(d_col 1) and a final vector of every reference, whose components are drawn
-from -16 to 16. At least 16 stream words are queued at any time. The four
-ports read the 16 rows of a pair of adjacent tiles whose last beat came 300
-to 2,000 cycles before, at x offsets 0 to 3 from one another. Each drawn
-seed warms up for 1,200 cycles and is measured between the answers of two
-FILLS_DONE reads, the second sent 3,000 cycles after the first answer.
+Each of seeds 1 to 200 starts from an invalidated cache at a phase of its
+own, drawn from the seed: the next rising edge of noc_clk comes 0 to 999
+thousandths of a core period after a rising edge of core_clk. It then sends
+a stream of its own: a frame of all seven references at distance 1 and
+superblocks in raster order from column 10 of row 10, each with a collocated
+vector (d_col 1) and a final vector of every reference, whose components
+are drawn from -16 to 16. At least 16 stream words are queued at any time.
+The four ports read the 16 rows of a pair of adjacent tiles whose last beat
+came 300 to 2,000 cycles before, at x offsets 0 to 3 from one another. Each
+drawn seed warms up for 1,200 cycles and is measured between the answers of
+two FILLS_DONE reads, the second sent 3,000 cycles after the first answer.
 
-Neither goal is met. The figures below are those of the run record
-*Throughput over drawn candidate streams*, from the simulator at A0.
+Neither goal is met, at either revision. On every stream of this workload
+the design gives at least 3,500 read rows per 1,000 cycles and at most 10.6
+cycles per installed tile. These stated figures lie 119 rows and 0.21
+cycles beyond the worst of 25,000 drawn seeds, each at its own phase, which
+is a bound from a sample with a margin and not a proof; the workload run
+fails any seed beyond them. The figures are those of the run record
+*Throughput bound over drawn streams and clock phases*, from the simulator.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 24 10
+   :widths: 28 14 16 20 16 6
 
    * - Figure printed by the bench
      - Goal
-     - Measured (worst, range of the 40 drawn streams)
+     - Stated, every stream
+     - Worst of 25,000 drawn seeds
+     - Workload run, worst (seeds 1 to 200)
      - Met
    * - read_rows_per_kcycle (workload)
      - at least 3,960
-     - 3,860 (3,860 to 4,000, 32 streams below the goal)
+     - at least 3,500
+     - 3,619
+     - 3,816 (3,816 to 3,996)
      - no
    * - fill_cycles_per_tile (workload)
      - at most 10.0
-     - 10.01 (9.60 to 10.01, one stream above the goal)
+     - at most 10.6
+     - 10.39
+     - 10.09 (9.60 to 10.09)
      - no
    * - independent_read_rows_per_kcycle
      - reported
+     -
+     -
      - 3,953 (one seed)
      -
    * - independent_fill_cycles_per_tile
      - reported
+     -
+     -
      - 10.00 (one seed)
      -
 
-B0 leaves the read and fill paths as they are. Its bench gives 3,857 to
-3,997 rows and 9.57 to 9.98 cycles per tile, because each drawn seed starts
-at another phase of noc_clk against core_clk, and that phase moves a seed's
-figures by up to 0.3 cycles per tile and 81 rows.
+B0 leaves the read and fill paths as they are, and gives A0's figures at
+every seed: the same 5,000 drawn seeds gave equal figures at both
+revisions. Every statement of this section holds for both.
 
 Every lost row is a cycle in which a forced fill row takes a bank that the
 merged reads hold. The reads hold one bank in each of two slices for 16 cycles
 at a time, so a tile that lands in such a bank fills the pool, and its rows
 are forced by the full pool or at the 32-cycle limit. The same full pools
 set the fill figure: the fill engine waits for pool credits while the
-reorder slots stay held, so the read data channel idles for up to 5% of a
+reorder slots stay held, so the read data channel idles for up to 8% of a
 window. A 64-cycle limit, a pool of 24 rows and both together were tried in
-simulation, and none met the read goal at every stream. The 24-row pool met
-the fill goal, but its cells do not fit the slice's outline, so both goals
-are listed as open.
+simulation on 40 streams, and none met the read goal at every stream. The
+24-row pool met the fill goal on those streams, but its cells do not fit the
+slice's outline, so both goals are listed as open.
 
 Invalidation
 ============
@@ -1288,7 +1304,8 @@ reset and asserts that no beat arrives without a request.
    * - workload
      - four ports every cycle on horizontally adjacent candidates that read the
        same rows, with fills in parallel, then an idle window with both clocks
-       running, then 40 drawn candidate streams (see Throughput)
+       running, then 200 drawn candidate streams, each at a drawn phase of
+       the two clocks (see Throughput)
    * - independent
      - four independent ports with bank conflicts
    * - conflict

@@ -48,21 +48,24 @@ Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
 - Every project check passed on both revisions (`make checks`,
   `make b0-checks`), and every level and B0 level is proved equal to its RTL.
 
-**Neither throughput goal of the workload is met.** The workload run
-measures a fixed candidate stream and 40 drawn streams, and reports the
-worst of each figure. At A0 the drawn streams give 3,860 to 4,000 read rows
-per 1,000 cycles against at least 3,960 (32 streams below the goal), and 9.60
-to 10.01 cycles per installed tile against at most 10.0 (one stream above).
-Every lost row is a fill row forced into a bank that the merged reads hold,
-and the same full slice pools hold the reorder slots while the fill engine
-waits for credits. Both misses stand in `signoff/pending` with their cause.
-B0, whose read and fill paths are A0's, gives 3,857 to 3,997 rows and 9.57
-to 9.98 cycles per tile, because the phase of noc_clk at which a seed
-starts moves its figures by up to 81 rows and 0.3 cycles per tile.
-A 64-cycle wait limit, a 24-row pool and both together were tried in
-simulation, and none met the read goal at every stream; the 24-row pool met
-the fill goal but does not fit the slice's outline
-(`runs/throughput_drawn_streams.rst`).
+**Neither throughput goal of the workload is met, at either revision.**
+On every stream of the workload the design gives at least 3,500 read rows
+per 1,000 cycles (goal: at least 3,960) and at most 10.6 cycles per
+installed tile (goal: at most 10.0). These stated figures lie 119 rows and
+0.21 cycles beyond the worst of 25,000 drawn streams, each at its own phase
+of noc_clk against core_clk (3,619 rows, 10.39 cycles per tile); they are
+a bound from that sample with a margin, not a proof. The testbench's
+workload run measures a fixed stream and 200 drawn streams, each at a drawn
+phase, fails any seed beyond the stated figures, and gives 3,816 to 3,996
+rows and 9.60 to 10.09 cycles per tile. B0 keeps A0's read and fill paths
+and gave A0's figures at each of 5,000 seeds. Every lost row is a fill row
+forced into a bank that the merged reads hold, and the same full slice pools
+hold the reorder slots while the fill engine waits for credits. All four
+misses stand in `signoff/pending` with their cause. A 64-cycle wait limit,
+a 24-row pool and both together were tried in simulation, and none met the
+read goal at every stream; the 24-row pool met the fill goal on 40 streams
+but does not fit the slice's outline (`runs/throughput_bound.rst`,
+`runs/throughput_drawn_streams.rst`; the sweep is `runs/workload_sweep.py`).
 
 **Release 1.0 is made**: the design and record of commit 6b90f94, signed off
 on all five configurations with the release bars (`runs/release.rst`).
@@ -70,8 +73,8 @@ Release 1.0.1 (B0 through the project's own checks, the partitions'
 surviving mutants, a GDS that a rebuild reproduces) is in the tree but was
 not released: its top runs were not completed before the RTL repairs
 changed the design (`runs/release_1_0_1.rst`). No release holds the repairs:
-the release bars leave nothing open, and the read goal and the top's mutant
-draw are.
+the release bars leave nothing open, and both workload goals and the top's
+mutant draw are.
 
 Weaknesses that stay listed: the three surviving mutants of the partitions'
 unit benches and the five of the top, all shown in the specification to
@@ -86,7 +89,8 @@ an estimate).
 
 Measured on the layouts of the RTL repairs at 3f0a441 (record
 `runs/rtl_repairs.rst`), in the sign-off runs named above, `make checks`,
-`make b0-checks` and the testbench's workload run. Timing uses
+`make b0-checks`, the testbench's workload run and the workload sweep
+(`runs/throughput_bound.rst`). Timing uses
 the SRAMs' typical views with a 10% derate, so every slack is an estimate.
 B0 columns are given where B0 changes the level; B0's slice is A0's.
 
@@ -96,8 +100,8 @@ B0 columns are given where B0 changes the level; B0's slice is A0's.
 | Sign-off hold, worst corner (FF) | 0 ps | +7.6 ps | +6.0 ps | +7.0 ps | +6.0 ps | +7.0 ps | yes |
 | Flat timing across the hierarchy, both modes | 0 ps | | | setup +12.6 ps (SS), hold +6.7 ps (FF) | | setup +12.6 ps (SS), hold +6.7 ps (FF) | yes |
 | Core skew across the hierarchy | at most 120 ps | | | 99.0 ps (SS), 53.8 ps (FF) | | 99.0 ps (SS), 53.8 ps (FF) | yes |
-| Read rows per 1,000 cycles (workload, worst of 41 seeds; range of the 40 drawn streams) | at least 3,960 | | | 3,860 (3,860 to 4,000) | | 3,857 (3,857 to 3,997) | no |
-| Core cycles per installed tile (workload, worst of 41 seeds; range of the 40 drawn streams) | at most 10.0 | | | 10.01 (9.60 to 10.01) | | 9.98 (9.57 to 9.98) | no (A0) |
+| Read rows per 1,000 cycles on every stream of the workload (stated; worst of 25,000 drawn seeds; workload run's 200 drawn seeds) | at least 3,960 | | | at least 3,500 (3,619; 3,816 to 3,996) | | at least 3,500 (A0's figures at each of 5,000 seeds; 3,816 to 3,996) | no (A0, B0) |
+| Core cycles per installed tile on every stream of the workload (stated; worst of 25,000 drawn seeds; workload run's 200 drawn seeds) | at most 10.0 | | | at most 10.6 (10.39; 9.60 to 10.09) | | at most 10.6 (A0's figures at each of 5,000 seeds; 9.60 to 10.09) | no (A0, B0) |
 | Die area (outline goal) | 34,390 / 8,430 / 217,900 um2 | 34,180 | 8,426 | 217,804 | A0's | A0's | yes |
 | Standard-cell utilization of the free core (floorplan check) | 61 to 64% / 64 to 67% | 63.1% | 65.8% | (top: 25.8% in the flow) | 65.8% | (A0's) | yes |
 | SLVT cells | at most 35% | 23.3% | 4.3% | 14.0% | 4.3% | 14.0% | yes |
