@@ -38,15 +38,15 @@ rwp_slice,setup_slack_ns,0.001185
 rwp_slice,synth_cells,76313
 rwp_slice,timed_endpoints,45832
 rwp_slice,wire_length_um,812237
-rwp_top,bench_cycles,229804
-rwp_top,bench_fill_cycles_per_tile,10.01
+rwp_top,bench_cycles,1.11651e+06
+rwp_top,bench_fill_cycles_per_tile,10.09
 rwp_top,bench_idle_end_ns,6527
 rwp_top,bench_idle_start_ns,5527
 rwp_top,bench_independent_fill_cycles_per_tile,10
 rwp_top,bench_independent_read_rows_per_kcycle,3953
 rwp_top,bench_load_end_ns,5049
 rwp_top,bench_load_start_ns,2458
-rwp_top,bench_read_rows_per_kcycle,3860
+rwp_top,bench_read_rows_per_kcycle,3816
 rwp_top,cell_area_um2,15728.6
 rwp_top,core_area_um2,213754
 rwp_top,die_area_um2,217804

@@ -34,11 +34,14 @@ on the new layouts, so none is left unused.
 Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
 
 - SIGNOFF PASS at rwp_slice (28 checks), rwp_pred (28) and rwp_pred_b0 (29).
-- rwp_top: SIGNOFF OPEN, 27 checks passed, in the run from commit a4b137c
-  with the workload of 40 drawn candidate streams. Both goals of the
-  workload are open, and the mutant draw over all modules caught 25 of 30
-  against a bar of 26; all three stand in `signoff/pending`. The five
-  survivors change no output (specification, Verification).
+- rwp_top: SIGNOFF OPEN, 27 checks passed, in the run from commit c696317
+  with the workload of 200 drawn candidate streams, each at a drawn phase
+  of the two clocks (7,324 s). Both goals of the workload are open (3,816
+  rows per 1,000 cycles and 10.09 cycles per tile at the worst seed, against
+  the figures stated below), and the mutant draw over all modules caught 25
+  of 30 against a bar of 26; all three stand in `signoff/pending`. The five
+  survivors change no output (specification, Verification). Setup +17.2 ps
+  at SS, hold +7.0 ps at FF, 481.7 mW, supply drop 1.64% on VDD.
 - rwp_top_b0: SIGNOFF OPEN, 28 checks passed (frozen among them), in the
   run from commit 1ceaec0 with the drawn streams. The read goal and the
   mutant draw are open (25 of 30, the same five survivors); B0's fill
