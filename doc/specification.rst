@@ -1571,24 +1571,27 @@ Results so far
 The layouts of the RTL repairs (commit 3f0a441) stand as follows. The
 sign-off command gave SIGNOFF PASS at rwp_slice (setup +1.2 ps at SS, hold
 +7.6 ps at FF), rwp_pred (+22.4 ps, +6.0 ps, die 8,426 um2) and rwp_pred_b0
-(+22.4 ps, +6.0 ps). At rwp_top, with the workload of the 40 drawn streams,
-27 checks passed (setup +17.2 ps, hold +7.0 ps, supply drop 1.64% on VDD
-and 1.59% on VSS, 481.7 mW), and the run ended SIGNOFF OPEN: the mutant
-draw over all modules caught 25 of 30 against 26, whose five survivors
-change no output (Verification), and both goals of the workload are open
-(Throughput). All three are on the pending list. Every project check passed
+(+22.4 ps, +6.0 ps). At rwp_top, with the workload of 200 drawn streams at
+drawn clock phases, 27 checks passed (setup +17.2 ps, hold +7.0 ps, supply
+drop 1.64% on VDD and 1.59% on VSS, 481.7 mW), and the run ended SIGNOFF
+OPEN: the mutant draw over all modules caught 25 of 30 against 26, whose
+five survivors change no output (Verification), and both goals of the
+workload are missed (3,816 rows and 10.09 cycles per tile at the worst
+seed; Throughput states the figures for every stream). All three are on
+the pending list. Every project check passed
 on both revisions: across the hierarchy, flat setup +12.6 ps at SS and hold
 +6.7 ps at FF in both modes, core skew 99.0 ps at SS and 53.8 ps at FF,
 idle power 5.5% of full load at TT (5.7% at B0), the fill-wait bound, scan,
 reset, SLVT, spares, channels and the floorplan of each level. B0 is proved
 equal to its patched RTL and XOR-clean through M1, with the spare use given
-in Spare cells. The B0 top's run with the drawn streams ended SIGNOFF OPEN
-on its mutant draw and read goal, with 28 checks passed (setup +17.3 ps,
-hold +7.0 ps, supply drop 1.64%); its fill figure meets the goal.
+in Spare cells. The B0 top's run with the same workload ended SIGNOFF OPEN
+on its mutant draw and both workload goals, with A0's figures, and 28
+checks passed (setup +17.3 ps, hold +7.0 ps, supply drop 1.64%).
 Every memory has typical views only, so slack, skew and power are estimates.
 
 Release 1.0 (commit 6b90f94) was signed off on all five configurations with
 the release bars, before the repairs. The README holds the table of
 targets, and the run records *RTL repairs at both revisions*, *Throughput
-over drawn candidate streams* and *B0 top slew, partition benches and
+over drawn candidate streams*, *Throughput bound over drawn streams and
+clock phases* and *B0 top slew, partition benches and
 release runs* the details.

@@ -60,15 +60,15 @@ rwp_top,setup_slack_ns,0.017236
 rwp_top,synth_cells,68539
 rwp_top,timed_endpoints,74824
 rwp_top,wire_length_um,1.60276e+06
-rwp_top_b0,bench_cycles,229728
-rwp_top_b0,bench_fill_cycles_per_tile,9.98
+rwp_top_b0,bench_cycles,1.11652e+06
+rwp_top_b0,bench_fill_cycles_per_tile,10.09
 rwp_top_b0,bench_idle_end_ns,6534
 rwp_top_b0,bench_idle_start_ns,5533
 rwp_top_b0,bench_independent_fill_cycles_per_tile,10
 rwp_top_b0,bench_independent_read_rows_per_kcycle,3953
 rwp_top_b0,bench_load_end_ns,5049
 rwp_top_b0,bench_load_start_ns,2458
-rwp_top_b0,bench_read_rows_per_kcycle,3857
+rwp_top_b0,bench_read_rows_per_kcycle,3816
 rwp_top_b0,cell_area_um2,15728.6
 rwp_top_b0,core_area_um2,213754
 rwp_top_b0,die_area_um2,217804

@@ -89,5 +89,20 @@ test passes on the rewritten case files.
 Sign-off
 --------
 
-Both tops were signed off again with this bench; the figures are those of
-the runs named in the README and in runs/signoff.csv.
+Both tops were signed off again with this bench, from commit c696317, one
+after the other (a first try of the B0 run beside the A0 run was stopped
+for memory):
+
+- rwp_top: SIGNOFF OPEN, 27 checks passed, 7,324 s at six jobs. Open: the
+  mutant draw (25 of 30, the five survivors that change no output) and
+  both goals (3,816 rows, 10.09 cycles per tile).
+- rwp_top_b0: SIGNOFF OPEN, 28 checks passed, 7,128 s at eight jobs, with
+  the same open items and figures.
+
+Timing, power, drop, DRC and LVS figures are those of the earlier runs on
+the same layouts (setup +17.2 and +17.3 ps, hold +7.0 ps, 481.7 mW, 1.64%).
+The workload run is now about 930 us of simulated time, five times the
+former one, so the tops' patience was raised from 3 to 6; the gate-level
+runs took 1,126 s (A0) and 962 s (B0) for the whole gatesim check. ``make
+checks`` passed on this bench, and the B0 checks' fill-wait bound, reset
+and idle power (5.7%) were run again and pass.
