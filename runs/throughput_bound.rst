@@ -104,5 +104,5 @@ the same layouts (setup +17.2 and +17.3 ps, hold +7.0 ps, 481.7 mW, 1.64%).
 The workload run is now about 930 us of simulated time, five times the
 former one, so the tops' patience was raised from 3 to 6; the gate-level
 runs took 1,126 s (A0) and 962 s (B0) for the whole gatesim check. ``make
-checks`` passed on this bench, and the B0 checks' fill-wait bound, reset
-and idle power (5.7%) were run again and pass.
+checks`` and ``make b0-checks`` passed on this bench (idle power 5.5% and
+5.7%, fill-wait 35 cycles at both).

@@ -43,13 +43,14 @@ Sign-off runs on these layouts (`runs/rtl_repairs.rst`):
   survivors change no output (specification, Verification). Setup +17.2 ps
   at SS, hold +7.0 ps at FF, 481.7 mW, supply drop 1.64% on VDD.
 - rwp_top_b0: SIGNOFF OPEN, 28 checks passed (frozen among them), in the
-  run from commit 1ceaec0 with the drawn streams. The read goal and the
-  mutant draw are open (25 of 30, the same five survivors); B0's fill
-  figure, 9.98 cycles per tile at worst, meets its goal. Setup +17.3 ps at
-  SS, hold +7.0 ps at FF, supply drop 1.64% on VDD and 1.59% on VSS, DRC
-  and LVS clean.
+  run from commit c696317 with the same workload (7,128 s at eight jobs).
+  Both goals of the workload are open with A0's figures (3,816 rows and
+  10.09 cycles per tile at the worst seed), and so is the mutant draw (25
+  of 30, the same five survivors). Setup +17.3 ps at SS, hold +7.0 ps at
+  FF, supply drop 1.64% on VDD and 1.59% on VSS, DRC and LVS clean.
 - Every project check passed on both revisions (`make checks`,
-  `make b0-checks`), and every level and B0 level is proved equal to its RTL.
+  `make b0-checks`, both run on this bench), and every level and B0 level is
+  proved equal to its RTL.
 
 **Neither throughput goal of the workload is met, at either revision.**
 On every stream of the workload the design gives at least 3,500 read rows
@@ -85,8 +86,9 @@ change no output; a core reset that asserts within the setup window of a
 noc edge can still let one AR out, whose read is marked stale and dropped;
 a column's written flags follow the row of its last final vector, so a
 column visited again for an earlier row within a frame loses the flags of
-its later row; and typical-only SRAM views (every slack and power figure is
-an estimate).
+its later row; the workload figures stated for every stream, which rest on
+25,000 drawn streams and a margin rather than on a proof; and typical-only
+SRAM views (every slack and power figure is an estimate).
 
 ## Targets and measured results
 
@@ -122,7 +124,7 @@ B0 columns are given where B0 changes the level; B0's slice is A0's.
 | Mutants caught by the design's own bench | 85% of 30, 70% of 20 | 30, 19 | 30, 19 | 25, 14 | 29, 19 | 25, 14 | no (top: 5 survivors that change no output) |
 | Equivalence to the RTL | proved | yes | yes | yes | yes (patched RTL) | yes (patched RTL) | yes |
 | Synthesized cells (estimate) | 65,000 / 45,000 / 30,000 | 76,313 | 20,852 | 68,539 | 20,606 | 68,337 | estimates |
-| Sign-off | SIGNOFF PASS | PASS | PASS | OPEN (27 passed; mutants, both workload goals pending) | PASS | OPEN (28 passed; mutants, read goal pending) | no |
+| Sign-off | SIGNOFF PASS | PASS | PASS | OPEN (27 passed; mutants, both workload goals pending) | PASS | OPEN (28 passed; mutants, both workload goals pending) | no |
 
 BANKS is 7, the value whose first synthesis came nearest the slice's estimate
 (`runs/banks.rst`), so the block holds 34 SRAM macros. The locked limits'
